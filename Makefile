@@ -10,7 +10,8 @@ include flow/checks.mk
 
 .PHONY: all test bench early signoff clean image
 
-all: place
+# The whole flow, to the routed GDS.
+all: final
 
 # CHECKS RUN ON EVERY LANDING
 test: bench place early floorplan-check
@@ -19,11 +20,12 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D run=$(FLOW_RUN) --early $(FLOW_RESULTS)/3_place.odb \
+	  --out build/signoff-early-$(FLOW_RUN)
 
 # FULL SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D run=$(FLOW_RUN) --out build/signoff-$(FLOW_RUN)
 	$(MAKE) checks
 
 clean:

@@ -7,8 +7,9 @@ set_clock_uncertainty -setup 40 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 
 # MODE
-# Scan shift is off in functional mode. The shift mode constrains the scan paths with scan_en held high.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free here, so that the flow also buffers its net and repairs hold on the scan paths under
+# the functional clock tree. Functional mode proper adds constraints/mse_func_mode.sdc, which holds scan_en
+# low; the shift mode (constraints/mse_shift.sdc) holds it high.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -91,6 +91,9 @@ foreach entry $::sram_clock_pins {
 source $::env(MSE_PROJECT_DIR)/flow/clock_nets.tcl
 utl::info FLW 963 "[llength [trunk_nets]] clock nets form the trunk."
 
+# SCAN CHAINS IN CLOCK-TREE ORDER
+source $::env(MSE_PROJECT_DIR)/flow/scan_reorder.tcl
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -56,17 +56,21 @@ export PLACE_DENSITY        = 0.60
 
 # CLOCK TREE
 # Timing is repaired in POST_CTS_TCL once the constraints are read again against the built tree, because SDC_FILE
-# is no longer set at that point. LVT buffers, since the first Vt named gives the flops and clock buffers.
-# The builder puts the clock gates on a tree of their own. Its clusters are kept to 30 um, against 168 um by
-# default, which changed that tree little in route-r1 (46 leaf buffers for 43). CTS_ARGS replaces the stock
-# arguments, so they are repeated.
+# is no longer set at that point. CTS_ARGS replaces the stock arguments, so they are repeated.
+# - SLVT buffers: in route-r1 (LVT) the tree had eight to eleven stages and an insertion delay of about 500 ps,
+#   and the derates on so long a path made most scan links and many short paths fail hold.
+# - Leaf clusters of 30 registers within 60 um (20 and 50 by default) take one level off the register tree.
+# - The clusters of the builder's tree for clock gates are kept to 30 um (168 um by default).
+# - No non-default rule: the double spacing of the root nets overflowed global routing where the gated clocks
+#   of a transform stage meet (route-r1), and was cleared before global routing anyway.
 export PRE_CTS_TCL            = $(MSE_PROJECT_DIR)/flow/clock_tree_setup.tcl
 export POST_CTS_TCL           = $(MSE_PROJECT_DIR)/flow/clock_tree_repair.tcl
 export MSE_FUNC_SDC           = $(MSE_PROJECT_DIR)/constraints/mse_func.sdc
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-                                -macro_clustering_max_diameter 30
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                                -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
+                                -macro_clustering_max_diameter 30 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL  = $(MSE_PROJECT_DIR)/flow/global_route_setup.tcl

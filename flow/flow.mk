@@ -8,6 +8,11 @@ FLOW_WORK     = $(PROJECT_DIR)/build/$(FLOW_RUN)
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/mse/base
 FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/mse/base
 
+# FROZEN OUTLINE
+# The core that 52% starting utilization and 1.7:1 give for the netlist of the RTL frozen at commit 10d7708
+# (run r2): die 292.410 x 171.990 um. Empty it (MSE_CORE_SIZE=) to size the core from the netlist again.
+MSE_CORE_SIZE ?= 288.738 169.830
+
 # Runs repeat exactly only at a fixed thread count.
 FLOW_THREADS := 8
 
@@ -58,7 +63,8 @@ $(FLOW_RESULTS)/3_place.odb:
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_DIR)/clock_tree_setup.tcl \
-		$(FLOW_DIR)/clock_tree_repair.tcl $(FLOW_DIR)/clock_nets.tcl
+		$(FLOW_DIR)/clock_tree_repair.tcl $(FLOW_DIR)/clock_nets.tcl $(FLOW_DIR)/scan_reorder.tcl \
+		$(FLOW_DIR)/scan_common.tcl
 	$(ORFS) do-cts
 
 grt: $(FLOW_RESULTS)/5_1_grt.odb

@@ -14,8 +14,9 @@ foreach inst [$block getInsts] {
 }
 
 # CORE SIZE
-# The outline is sized once from the first synthesis at 52% utilization and is frozen with the RTL.
-# Set MSE_CORE_SIZE (width and height in um) to hold it at the frozen figures.
+# The outline was sized from the first synthesis at 52% utilization and is frozen with the RTL: flow/flow.mk
+# sets MSE_CORE_SIZE (width and height in um) to the frozen figures. With MSE_CORE_SIZE empty, the core is
+# sized from the netlist as below.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {

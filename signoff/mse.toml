@@ -2,10 +2,14 @@ include = "signoff/mse.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow run whose results are judged: build/flow by default (make FLOW_RUN=NAME, signoff run -D run=NAME).
+[vars]
+run = "flow"
+
 [files]
-synth = "build/flow/results/asap7/mse/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mse/base/6_final.odb"
-gds = "build/flow/results/asap7/mse/base/6_final.gds"
+synth = "build/$run/results/asap7/mse/base/1_2_yosys.v"
+odb = "build/$run/results/asap7/mse/base/6_final.odb"
+gds = "build/$run/results/asap7/mse/base/6_final.gds"
 
 # MEMORIES
 [[macro]]
@@ -17,7 +21,7 @@ name = "fakeram_256x64"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/mse_func.sdc"]
+sdc = ["constraints/mse_func.sdc", "constraints/mse_func_mode.sdc"]
 
 [[mode]]
 name = "shift"
@@ -75,3 +79,37 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "scan_en"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
+
+# CLOCK-DOMAIN CROSSINGS
+# The spectrum FIFO (specification "Woadwaxen-MSE motion engine", section Resets and clock domains): Gray
+# pointers and the clear handshake cross through two-flop synchronizers (sync_2ff). Synthesis merges the top bit of the binary write pointer with the
+# top bit of its Gray code, which are equal, so wr_ptr[4] is the register that drives that Gray bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spectrum_tx.wr_gray", "u_spectrum_tx.wr_ptr[4]", "u_spectrum_tx.wr_clear_req",
+        "u_spectrum_tx.u_reader.rd_gray", "u_spectrum_tx.u_reader.rd_clear_req", "u_spectrum_tx.u_reader.rd_clear_ack"]
+reason = "Gray-coded FIFO pointers and the level handshake of the FIFO clear, each through a two-flop synchronizer"
+
+# The FIFO words are written in the core domain and read in the fabric domain only from entries that the
+# synchronized write pointer shows as written.
+[[crossing]]
+scheme = "qualified"
+from = ["u_spectrum_tx.u_fifo.g_entry[*].word"]
+to = ["u_spectrum_tx.u_reader.beat_count", "u_spectrum_tx.u_reader.frame_user", "u_spectrum_tx.u_reader.read_beat"]
+reason = "FIFO words, read under the read pointer, which advances only behind the synchronized write pointer"
+
+# Each reset pin enters its domain through a three-stage synchronizer (reset_sync): asserted and released
+# synchronously, with stage 2 dropping the stream handshakes one cycle before stage 3 resets the logic.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "core reset pin into the core-domain reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.stage1"]
+modes = ["func"]
+reason = "fabric reset pin into the fabric-domain reset synchronizer"
