@@ -7,9 +7,9 @@ set_clock_uncertainty -setup 40 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fabric_clk}]
 
 # MODE
-# scan_en is left free here, so that the flow also buffers its net and repairs hold on the scan paths under
-# the functional clock tree. Functional mode proper adds constraints/mse_func_mode.sdc, which holds scan_en
-# low; the shift mode (constraints/mse_shift.sdc) holds it high.
+# scan_en is left free here. Functional mode adds constraints/mse_func_mode.sdc, which holds it low, and the
+# flow adds constraints/mse_flow.sdc, which times it, so that its net is buffered and the scan paths get hold
+# repair under the functional clock tree.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -63,16 +63,6 @@ set_input_delay {*}$fabric_outside -max 600 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric_outside -max 600 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
-
-# SCAN ENABLE
-# scan_en is free in this SDC (constraints/mse_func_mode.sdc holds it low for functional mode). It is static
-# in functional mode and changes only between shift and capture, which run at the shift clock's 10 ns
-# (constraints/mse_shift.sdc). Its paths to the scan registers and the clock gates' test enables are
-# therefore bounded at 7 ns: the shift period less the 3 ns that the shift mode gives the tester at every
-# input. Placement buffers its 20,000 loads as chains of about 3.6 ns.
-set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_max_delay 7000 -from [get_ports scan_en]
 
 # CLOCK DOMAIN CROSSING
 # The only crossing is the spectrum FIFO. Its Gray pointers and the reset request and acknowledge flags pass

@@ -97,7 +97,7 @@ source $::env(MSE_PROJECT_DIR)/flow/scan_reorder.tcl
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
-source $::env(MSE_FUNC_SDC)
+source $::env(MSE_FLOW_SDC)
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR

@@ -4,7 +4,9 @@ export DESIGN_NICKNAME = mse
 export PLATFORM        = asap7
 
 export VERILOG_FILES = $(addprefix $(MSE_SOURCE_DIR)/,$(shell jq -r '.files[]' $(MSE_DESIGN_JSON)))
-export SDC_FILE      = $(MSE_PROJECT_DIR)/constraints/mse_func.sdc
+export SDC_FILE      = $(MSE_PROJECT_DIR)/constraints/mse_flow.sdc
+# The flow SDC sources the functional one, where the stock flow would look for the core clock's period.
+export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # SRAMS
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -65,7 +67,7 @@ export PLACE_DENSITY        = 0.60
 #   of a transform stage meet (route-r1), and was cleared before global routing anyway.
 export PRE_CTS_TCL            = $(MSE_PROJECT_DIR)/flow/clock_tree_setup.tcl
 export POST_CTS_TCL           = $(MSE_PROJECT_DIR)/flow/clock_tree_repair.tcl
-export MSE_FUNC_SDC           = $(MSE_PROJECT_DIR)/constraints/mse_func.sdc
+export MSE_FLOW_SDC           = $(MSE_PROJECT_DIR)/constraints/mse_flow.sdc
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                                 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
                                 -macro_clustering_max_diameter 30 -apply_ndr none

@@ -13,7 +13,7 @@ set failures {}
 # CONSTRAINTS
 # The project's SDC is read again, so that a name it gives which matches nothing shows as a warning here.
 # PLACE_CHECK_SDC and PLACE_CHECK_ODB name other files, to show the check failing.
-set sdc $::env(MSE_PROJECT_DIR)/constraints/mse_func.sdc
+set sdc $::env(MSE_PROJECT_DIR)/constraints/mse_flow.sdc
 if {[info exists ::env(PLACE_CHECK_SDC)] && $::env(PLACE_CHECK_SDC) ne ""} {
   set sdc $::env(PLACE_CHECK_SDC)
 }

@@ -24,7 +24,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 read_db $clock_db
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-read_sdc $::env(MSE_PROJECT_DIR)/constraints/mse_func.sdc
+read_sdc $::env(MSE_PROJECT_DIR)/constraints/mse_flow.sdc
 puts "database: $clock_db"
 
 # UTILIZATION
