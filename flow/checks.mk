@@ -5,7 +5,7 @@ CHECK_THREADS    ?= 4
 CHECK_WORK       ?= $(PROJECT_DIR)/build/checks-$(FLOW_RUN)
 YIELD_RULES_ODB  ?= $(FLOW_RESULTS)/6_final.odb
 SCAN_SHIFT_ODB   ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/6_final.odb
 # The scan shift writes its netlist from the database unless one is given here.
 SCAN_SHIFT_NETLIST ?=
 

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	MSE_DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	MSE_CORE_SIZE='$(MSE_CORE_SIZE)'
 
-.PHONY: synth floorplan place place-check floorplan-check cts grt route final flow-clean
+.PHONY: synth floorplan place place-check floorplan-check cts grt route final views flow-clean
 
 $(DESIGN_JSON):
 	@echo "flow: $(DESIGN_JSON) is missing" >&2
@@ -87,6 +87,14 @@ final: $(FLOW_RESULTS)/6_final.gds
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/final_figures.tcl
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC, in build/NAME/views.
+VIEWS_DIR = $(FLOW_WORK)/views
+
+views: $(FLOW_RESULTS)/6_final.gds $(PROJECT_DIR)/scripts/views.tcl
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(VIEWS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(VIEWS_DIR)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

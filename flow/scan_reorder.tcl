@@ -2,9 +2,10 @@
 # Sourced after the clock tree is built and before timing repair. The chains were stitched by location after
 # global placement. A scan link between two registers on different leaf clock nets sees the skew between them
 # and the derates of both clock paths below their common point, so almost every link needed a hold buffer. Each
-# chain keeps its registers, its ends and its length, and is reordered so that neighbours share a leaf clock
-# net wherever they can: the leaf nets of a chain are visited one after the other, each nearest to the last,
-# and the registers of a leaf net nearest first.
+# chain keeps its registers, its first and last register and its length, and the registers between are
+# reordered so that neighbours share a leaf clock net wherever they can: the leaf nets are visited one after
+# the other, each nearest to the last, and the registers of a leaf net nearest first. The ends stay, so the
+# buffered paths from scan_in and to scan_out are kept, along with any functional load on them.
 source $::env(MSE_PROJECT_DIR)/flow/scan_common.tcl
 set block [ord::get_db_block]
 scan_classify $block
@@ -82,7 +83,7 @@ proc scan_clock_net_of {inst} {
   return [[$inst findITerm CLK] getNet]
 }
 
-proc scan_reorder_chain {chain} {
+proc scan_reorder_chain {chain from} {
   set groups {}
   foreach inst $chain {
     dict lappend groups [scan_clock_net_of $inst] $inst
@@ -98,7 +99,6 @@ proc scan_reorder_chain {chain} {
     }
     dict set centers $net [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
   }
-  set from [scan_location [lindex $chain 0]]
   set order {}
   while {[dict size $groups] > 0} {
     set best ""
@@ -134,7 +134,7 @@ for {set index 0} {$index < 16} {incr index} {
       if {[$target getName] ne "scan_out\[$index\]"} {
         utl::error FLW 972 "Scan chain $index ends on [$target getName]."
       }
-      set tail_attach $attach
+      set tail_port $target
       break
     }
     set inst [$target getInst]
@@ -150,7 +150,11 @@ for {set index 0} {$index < 16} {incr index} {
     }
   }
 
-  set order [scan_chain_end [scan_reorder_chain $chain] $index]
+  set order $chain
+  if {[llength $chain] > 2} {
+    set middle [scan_reorder_chain [lrange $chain 1 end-1] [scan_location [lindex $chain 0]]]
+    set order [concat [list [lindex $chain 0]] $middle [list [lindex $chain end]]]
+  }
 
   set previous $head_net
   foreach inst $order {
@@ -159,8 +163,9 @@ for {set index 0} {$index < 16} {incr index} {
     $scan_input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  $tail_attach disconnect
-  $tail_attach connect $previous
+  if {[lindex $order end] ne [lindex $chain end] || [$tail_port getNet] eq "NULL"} {
+    utl::error FLW 976 "Scan chain $index lost its last register."
+  }
 
   set shared 0
   set leaf_nets {}

@@ -108,13 +108,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Latency counts from the core_clk port. The constraints put a driving cell on the port, whose delay into the
+# port's load (the arrival at the pins on the port's net) belongs to the SoC's clock source.
 proc arrivals {label} {
-  global sinks
+  global sinks block
   set earliest ""
   set latest ""
   set unread 0
+  set port_arrival ""
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {[string is double -strict $arrival] && ($port_arrival eq "" || $arrival < $port_arrival)} {
+      set port_arrival $arrival
+    }
+  }
+  if {$port_arrival eq ""} {
+    puts "info $label: no arrival on the core_clk port's net"
+    return [list "" "" [llength $sinks]]
+  }
+  puts [format "info $label: %.1f ps at the pins on the core_clk port's net, taken off every sink" $port_arrival]
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set arrival [expr {$arrival - $port_arrival}]
+    }
     if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
       incr unread
       continue
