@@ -401,7 +401,11 @@ Floorplan
 ---------
 
 The outline is 1.7:1 with the long side south, sized at 52% utilization of the
-first synthesis, and fixed at RTL freeze. The six history banks stand in a row
+first synthesis, and fixed at RTL freeze. The RTL is frozen at commit 10d7708.
+Its netlist (16,371 um2 of cells and 9,129 um2 of SRAMs) gives a core of
+288.738 x 169.830 um and, with margins of four rows, a die of
+292.410 x 171.990 um (50,291.6 um2). From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test. The six history banks stand in a row
 flush with the north edge as three facing pairs, one pair per conj lane pair,
 with the pair's packer, write buffers and read select in the channel between.
 The background SRAM sits on the west side above the conj lanes. The Doppler
@@ -421,4 +425,7 @@ Test
 Full scan with 16 chains, each within one clock domain, so no lockup latch is
 needed. Clock gates take scan_en as their test enable. No chain ends on a
 synchronizer's first stage. Scan ports stand in the RTL (scan_out driven low)
-and are stitched after placement.
+and are stitched by location after placement. After the clock tree is built,
+the registers between each chain's ends are reordered so that neighbours share
+a leaf clock net where they can, which keeps most shift paths free of hold
+buffers.

@@ -59,4 +59,25 @@ does not give yet.
      - 19,706
      - route-r1.rst
 
+   * - r2
+     - 3042031
+     - global route; detailed route stopped
+     - +0.4
+     - 0
+     - +9.9
+     - 0
+     - \-
+     - 19,406 after the tree
+     - r2.rst
+   * - r3
+     - r2's placement, reorder moving the scan_out ports (not committed)
+     - global route
+     - +0.4
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - \-
+     - r2.rst
+
 Bench and mutant runs are recorded in mutants.rst.

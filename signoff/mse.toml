@@ -113,3 +113,56 @@ from = ["fabric_rst_n"]
 to = ["u_fabric_reset.stage1"]
 modes = ["func"]
 reason = "fabric reset pin into the fabric-domain reset synchronizer"
+
+# REGISTERS THAT SYNTHESIS REMOVES
+# These 45 register bits hold a constant once written: low bits of carry-save partial sums in the window and
+# twiddle multipliers, whose inputs leave them constant, and the status beat's marker bit (status_user[15]),
+# which is always 1. Synthesis replaces them by constants, so the RTL comparison from a random start finds
+# them only in the RTL (rtl check on r4's clock-tree database); what they feed rests on the random runs.
+[[retimed]]
+registers = ["g_lane[0].u_lane.u_window.partial_sum_i[0]",
+             "g_lane[0].u_lane.u_window.partial_sum_q[0]",
+             "g_lane[0].u_lane.u_window.partial_sum_i[1]",
+             "g_lane[0].u_lane.u_window.partial_sum_q[1]",
+             "g_lane[0].u_lane.u_window.partial_sum_i[2]",
+             "g_lane[0].u_lane.u_window.partial_sum_q[2]",
+             "g_lane[0].u_lane.u_window.partial_sum_i[3]",
+             "g_lane[0].u_lane.u_window.partial_sum_q[3]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[0]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[1]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[2]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[3]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[4]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[5]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[6]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[7]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[8]",
+             "g_lane[0].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_q[0]",
+             "g_lane[0].u_lane.g_stage[3].g_general.u_twiddle.first_i[0]",
+             "g_lane[0].u_lane.g_stage[3].g_general.u_twiddle.first_q[0]",
+             "g_lane[0].u_lane.g_stage[4].g_general.u_twiddle.first_i[0]",
+             "g_lane[0].u_lane.g_stage[4].g_general.u_twiddle.first_q[0]",
+             "g_lane[1].u_lane.u_window.partial_sum_i[0]",
+             "g_lane[1].u_lane.u_window.partial_sum_q[0]",
+             "g_lane[1].u_lane.u_window.partial_sum_i[1]",
+             "g_lane[1].u_lane.u_window.partial_sum_q[1]",
+             "g_lane[1].u_lane.u_window.partial_sum_i[2]",
+             "g_lane[1].u_lane.u_window.partial_sum_q[2]",
+             "g_lane[1].u_lane.u_window.partial_sum_i[3]",
+             "g_lane[1].u_lane.u_window.partial_sum_q[3]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[0]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[1]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[2]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[3]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[4]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[5]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[6]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[7]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_i[8]",
+             "g_lane[1].u_lane.g_stage[2].g_octant.u_twiddle.held_pair_q[0]",
+             "g_lane[1].u_lane.g_stage[3].g_general.u_twiddle.first_i[0]",
+             "g_lane[1].u_lane.g_stage[3].g_general.u_twiddle.first_q[0]",
+             "g_lane[1].u_lane.g_stage[4].g_general.u_twiddle.first_i[0]",
+             "g_lane[1].u_lane.g_stage[4].g_general.u_twiddle.first_q[0]",
+             "status_user[15]"]
+reason = "constant once written; synthesis replaces each by its constant"
