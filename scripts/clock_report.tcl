@@ -165,8 +165,12 @@ foreach net [$block getNets] {
 set_propagated_clock [get_clocks {core_clk fabric_clk}]
 set measures {}
 if {$routed} {
+  # The extracted parasitics reach the timer only through a SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join [file dirname $clock_db] clock_report.spef]
+  write_spef $spef
+  read_spef $spef
   lappend measures [arrivals "extracted ([file tail $::env(RCX_RULES)])"]
 } else {
   source $::env(SET_RC_TCL)
