@@ -79,5 +79,17 @@ does not give yet.
      - \-
      - \-
      - r2.rst
+   * - r4
+     - 25c306f on r2's placement
+     - GDS and whole sign-off (FAIL: drc, slack, clocks, electrical)
+     - +1.2
+     - 0
+     - -9.2
+     - 0
+     - 0 router violations; deck: 13 rule items in the supply grid
+     - 19,257
+     - r4.rst
 
-Bench and mutant runs are recorded in mutants.rst.
+Slacks of r4 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Bench and mutant runs are recorded in mutants.rst, and the figures of the
+latest whole sign-off in signoff.csv.

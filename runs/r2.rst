@@ -1,5 +1,5 @@
 r2: global route without overflow, and a scan reorder that broke equivalence
-===========================================================================
+============================================================================
 
 Run r2 placed the frozen RTL (commit 10d7708) on the frozen outline and took it
 through the clock tree and global route. Detailed routing was started and then
