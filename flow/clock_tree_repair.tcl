@@ -94,6 +94,31 @@ utl::info FLW 963 "[llength [trunk_nets]] clock nets form the trunk."
 # SCAN CHAINS IN CLOCK-TREE ORDER
 source $::env(MSE_PROJECT_DIR)/flow/scan_reorder.tcl
 
+# SCAN INPUT BUFFERS
+# The stock flow buffers the ports before the chains are stitched, when the scan inputs still drive nothing,
+# so after the stitch each scan_in reaches its first register directly.
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    set location [list [expr {double([$box xMax]) / $dbu + 2.0}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+      -buffer_name input_buffer_[string map {[ _ ] {}} [$bterm getName]]
+    utl::info FLW 966 "Buffered input port [$bterm getName]."
+  }
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -72,6 +72,8 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 30
                                 -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
                                 -macro_clustering_max_diameter 30 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
+# Sign-off read hold 19 ps lower at the fast corner than the flow after its repair at 10 ps (r4), but a
+# margin of 25 ps on the SRAM inputs, which need about 50 ps of hold, left -89 ps after 12,237 buffers (r5).
 export HOLD_SLACK_MARGIN      = 10
 
 # GLOBAL ROUTE

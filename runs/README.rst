@@ -89,6 +89,16 @@ does not give yet.
      - 0 router violations; deck: 13 rule items in the supply grid
      - 19,257
      - r4.rst
+   * - r5
+     - r4's placement, hold margin 25 ps, slew margin, scan input buffers
+     - global route repair, stopped
+     - +5.7 (after the tree)
+     - 0
+     - -89.2 (after the tree)
+     - \-
+     - \-
+     - \-
+     - r5.rst
 
 Slacks of r4 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of the

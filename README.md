@@ -67,9 +67,14 @@ script of commit 6fc866c.
   and two port registers too far from the mean arrival.
 - Yield rule: clock trunk wiring below M6, mostly on trunk nets that also clock
   registers and so are routed as leaves.
-- Three scan inputs lost their input buffers in timing repair after the tree.
+- The stock flow buffers the ports before the scan chains exist, so three scan
+  inputs of r4 reach a register unbuffered. The flow now buffers them after the
+  tree and repairs slews with a 20% margin after global routing (run r5), but
+  no routed run has these changes yet.
 - The design is 2.6 times the plan's instance estimate (runs/synth_lanes.rst).
-- The hand-off views (`make views`) have not been built from a routed run.
+- The hand-off views were written for r4 (build/r4/views: GDS, abstract LEF,
+  slow and fast timing models, netlist, SPEF, SDC) and have not been checked
+  at an SoC level.
 
 ## Using it
 
@@ -83,7 +88,8 @@ It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`
 the flow through placement with its own checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on the placed database and the floorplan check
-(scripts/floorplan_check.tcl). It took 41 minutes on this machine.
+(scripts/floorplan_check.tcl). It took 45 minutes on this machine in a fresh
+clone with an empty HOME (commit 6fc866c).
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
 `make signoff` runs the whole sign-off on that run and the own checks
