@@ -99,6 +99,16 @@ does not give yet.
      - \-
      - \-
      - r5.rst
+   * - r6
+     - f631be6 on r4's placement
+     - detailed route, not finished at this record
+     - +0.2 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - \-
+     - \-
+     - r5.rst
 
 Slacks of r4 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of the

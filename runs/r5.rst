@@ -49,3 +49,13 @@ each of them. The repair after global routing had reached -72.8 ps
 (TNS -13,718 ps) when the run was stopped. The hold margin is back at 10 ps.
 The other two changes stay in the flow; they have not yet been carried through
 detailed routing and sign-off.
+
+r6
+--
+
+Run r6 repeats r4 from the same placement with the flow of commit f631be6
+(hold margin 10 ps, scan input buffers, 20% slew margin after global route).
+After the tree it read setup +5.5 ps and hold +5.8 ps, and after global route
+setup +0.2 ps and hold +10.0 ps with no overflow, the slew repair buffering 27
+nets. Its detailed routing had 4,010 violations after the second pass and had
+not finished when this record was written, so r6 has no GDS or sign-off yet.
