@@ -414,7 +414,13 @@ corner, csi_rx and the conj lanes in the south-west.
 
 Both streams use the south edge in the modem team's order, which the pin script
 writes out. Clocks, resets and scan use the west edge. Signals route on M1 to M7
-and the power grid uses M8 and M9 straps. One M7 track in four and one M6 track
+and the power grid uses M8 and M9 straps. Single-column via stacks join each
+M9 strap to every M2 rail and SRAM M4 supply pin of its net that it crosses.
+The flow draws them as plain rectangles sized to the kit's enclosure, area
+and spacing rules; a stack jogs on M5 to a free M6 track and on M7 to a
+landing clear of the other supply's M8 strap. The first stage of each reset
+synchronizer is placed beside its second stage, in the domain that it serves,
+so that the port's wire and not the synchronizer spans the distance. One M7 track in four and one M6 track
 in eight are reserved for SoC routing, every cell with five or more signal pins
 gets one site of padding on each side, and clock nets above the leaf buffers use
 M6 and M7 only. The three rules are derived from the kit when the flow runs.

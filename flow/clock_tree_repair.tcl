@@ -1,5 +1,54 @@
 set block [ord::get_db_block]
 
+# LEAF BUFFERS TO THEIR REGISTERS
+# The builder places the buffers of a gated clock's subtree at the branch points of its H-tree, which left
+# leaf buffers of the history banks' gated clocks up to 68 um from the registers that they drive (r6), and
+# their clock pins at up to 68 ps of slew at the typical corner (r4), over the 60 ps allowed. A buffer that
+# drives only flip-flops (and the builder's dummy loads) and stands more than 10 um from the middle of their bounding box moves there; its
+# input wire then carries the distance at the parent buffer's drive. Detailed placement legalizes it below.
+set dbu [$block getDbUnitsPerMicron]
+set relocated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+      continue
+    }
+    set master [$inst getMaster]
+    if {[regexp {^(INV|BUF)} [$master getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+      # The builder's dummy loads drive nothing and stay where they are.
+      continue
+    }
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || $driver eq "" || [llength $xs] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set center_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set center_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set box [$driver getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $center_x) + abs(([$box yMin] + [$box yMax]) / 2 - $center_y)}]
+  if {$distance > 10 * $dbu} {
+    $driver setLocation [expr {$center_x - [$box getDX] / 2}] [expr {$center_y - [$box getDY] / 2}]
+    incr relocated
+  }
+}
+utl::info FLW 967 "Moved $relocated leaf clock buffers to the middle of their registers."
+
 # SRAM CLOCK PINS
 # Each SRAM gets a leaf buffer of its own: a copy of the leaf buffer whose net has a register nearest the SRAM's
 # clock pin, fed from the same parent net and placed beside the pin. On a shared leaf net, bank 5 was the latest

@@ -50,7 +50,7 @@ export FASTROUTE_TCL         = $(MSE_PROJECT_DIR)/flow/routing_layers.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(MSE_PROJECT_DIR)/flow/padding.tcl
-export POST_GLOBAL_PLACE_TCL = $(MSE_PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(MSE_PROJECT_DIR)/flow/global_place_finish.tcl
 export PRE_RESIZE_TCL       = $(MSE_PROJECT_DIR)/flow/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(MSE_PROJECT_DIR)/flow/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(MSE_PROJECT_DIR)/flow/supply_connect.tcl

@@ -79,8 +79,11 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 # Filler cells go in after detailed routing, as the stock flow has it.
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+# The ECO on the routed database (eco.tcl) writes 5_route.odb again and keeps the routed one as
+# 5_route_pre_eco.odb.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 final: $(FLOW_RESULTS)/6_final.gds
 

@@ -25,17 +25,15 @@ for {set i 1} {$i < [llength $m7_tracks]} {incr i 4} {
 set strap_offset [expr {double($left - [$core xMin]) / $dbu}]
 
 # RAILS AND M9 STRAPS
-# Supply straps stay on M8 and M9 and reach the M1 and M2 rails through via stacks, so M3 to M7 carry
-# only signals. The M8 straps are added after pdngen by pdn_stacks.tcl.
+# Supply straps stay on M8 and M9 and reach the M1 and M2 rails and the SRAMs' M4 pins through single-column
+# via stacks, so M3 to M7 carry only signals. pdngen draws the rails and the M9 straps. Its stacks from M2 to
+# M9 only keep the straps from being trimmed as unconnected: pdn_stacks.tcl replaces them, and draws the M8
+# straps and every stack from M2 or M4 up to M9 with shapes sized to the deck's enclosure, area and spacing
+# rules and kept off the reserved M6 and M7 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 1 -ongrid {M3 M4 M5 M6 M7}
-
-# SRAMS
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
-  -halo {2.0 2.0 2.0 2.0}
-add_pdn_connect -grid sram -layers {M4 M9} -max_columns 1 -ongrid {M5 M6 M7}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 1

@@ -1,0 +1,125 @@
+# ECO ON THE ROUTED DATABASE
+# Runs after fill on 5_route.odb and writes it back; the database that it started from stays as
+# 5_route_pre_eco.odb. It mends what extracted parasitics show and the estimate at global route did not:
+# hold misses of a few ps at the fast corner (r4: 15 endpoints, -9.2 ps worst), slews over the limit and
+# input ports that reach a register unbuffered. Only new and resized cells move.
+#
+# Routing: detailed_route run on the routed database with the old wires in place took the stored guides of
+# every net, routed all of them again over their own wires and crashed (r4). So every signal and clock wire
+# is removed, the global route is run again with the stage's settings, and the detailed route runs as in the
+# route stage. The new routes follow the same placement, so parasitics change little.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
+source $::env(MSE_PROJECT_DIR)/flow/padding.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+
+# EXTRACTED PARASITICS
+# One extraction serves every corner, with the cut resistances (ohm) that the sign-off's extraction uses.
+foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+proc eco_report {when} {
+  utl::info FLW 985 "$when:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_extract 5_4_eco_before
+eco_report "Before the ECO"
+
+# STATE BEFORE THE CHANGES
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+
+# PORT BUFFERS
+# Every switching input port drives one buffer, as the electrical check asks. Timing repair after the tree
+# can remove the buffer of a scan input (r4: scan_in[6], [7] and [15]).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set sinks [$net getITerms]
+  if {[llength $sinks] == 1 && [string match BUF* [[[lindex $sinks 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name eco_port_[string map {[ _ ] _} [$bterm getName]]
+  utl::info FLW 980 "Buffered input port [$bterm getName]."
+}
+
+# DESIGN RULES AND TIMING
+# The hold margin covers the difference between this extraction and the sign-off's timing of the same routes
+# after they are drawn again.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -setup -setup_margin 0
+
+# LEGALIZATION
+# Cells that the ECO neither added nor resized are locked while the new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed
+  }
+}
+utl::info FLW 981 "The ECO added, resized or moved $changed cells."
+
+# ROUTING AGAIN
+set removed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+utl::info FLW 982 "Removed the wires of $removed nets."
+source $::env(MSE_PROJECT_DIR)/flow/global_route_setup.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract 5_4_eco_after
+eco_report "After the ECO"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
