@@ -1,3 +1,5 @@
+# The flow sources this file inside a procedure, and the procedures below share these names.
+global block tech dbu m8 m8_straps track metal via pad_half_height pad_clearance strap_inset m9_span
 source $::env(MSE_PROJECT_DIR)/flow/reserved_tracks.tcl
 
 set block [ord::get_db_block]
