@@ -420,10 +420,19 @@ The flow draws them as plain rectangles sized to the kit's enclosure, area
 and spacing rules; a stack jogs on M5 to a free M6 track and on M7 to a
 landing clear of the other supply's M8 strap. The first stage of each reset
 synchronizer is placed beside its second stage, in the domain that it serves,
-so that the port's wire and not the synchronizer spans the distance. One M7 track in four and one M6 track
-in eight are reserved for SoC routing, every cell with five or more signal pins
-gets one site of padding on each side, and clock nets above the leaf buffers use
-M6 and M7 only. The three rules are derived from the kit when the flow runs.
+so that the port's wire and not the synchronizer spans the distance.
+
+One M7 track in four and one M6 track in eight are reserved for SoC routing,
+every cell with five or more signal pins gets one site of padding on each side,
+and clock nets above the leaf buffers use M6 and M7 only. The three rules are
+derived from the kit when the flow runs.
+
+The clock trees are built from the west-edge roots with SLVT BUFx12 buffers and
+leaf clusters of up to 30 registers within 60 um. The SRAM clock pins are taken
+off before the tree is built and each gets a leaf buffer of its own afterwards.
+The builder places the buffers of a gated clock's subtree at the branch points of
+its own H-tree, so a leaf buffer that stands more than 10 um from the middle of
+its registers is moved there before timing repair.
 
 Test
 ----

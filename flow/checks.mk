@@ -35,27 +35,31 @@ four-state:
 
 # DAMAGED INPUTS
 # Each own check runs on a copy of a good run's database, constraints or RTL into which a script in tests/cases
-# puts one fault, and must fail on the item that the fault breaks (make checks-bad FLOW_RUN=r4). The target
-# fails if any check passes its damaged input or fails on some other item only.
+# puts one fault, and must fail on the item that the fault breaks (make checks-bad FLOW_RUN=r4). Every check
+# also runs on the good input, where that item must not miss already. The target fails if any check passes
+# its damaged input or fails on some other item only.
 CHECKS_BAD_ODB        ?= $(FLOW_RESULTS)/6_final.odb
 CHECKS_BAD_PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 BAD_WORK  = $(PROJECT_DIR)/build/checks-bad
+BAD_GOOD  = $(BAD_WORK)/good
 BAD_CASES = $(PROJECT_DIR)/tests/cases
 BAD_ORFS  = $(ORFS) NUM_CORES=$(CHECK_THREADS)
 
 # $(call damage,case,good database)
 define damage
 	@echo "checks-bad: $(1)"
-	GOOD_ODB=$(abspath $(2)) BAD_ODB=$(BAD_WORK)/$(1).odb openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	GOOD_ODB=$(2) BAD_ODB=$(BAD_WORK)/$(1).odb openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	  $(BAD_CASES)/$(1).tcl > $(BAD_WORK)/$(1)_damage.log 2>&1 || { cat $(BAD_WORK)/$(1)_damage.log; exit 1; }
 	@grep '^$(1):' $(BAD_WORK)/$(1)_damage.log
 endef
 
-# $(call expect_miss,case,pattern of the line that the fault must bring,check command)
+# $(call expect_miss,case,pattern of the line that the fault must bring,log of the good input,check command)
 define expect_miss
-	@$(3) > $(BAD_WORK)/$(1).log 2>&1; status=$$?; \
+	@$(4) > $(BAD_WORK)/$(1).log 2>&1; status=$$?; \
 	line=$$(grep -m 1 -E '$(2)' $(BAD_WORK)/$(1).log); \
-	if [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	if grep -q -E '$(2)' $(3); then \
+	  echo "not caught  $(1): the good input already gives '$$(grep -m 1 -E '$(2)' $(3))'"; \
+	elif [ $$status -ne 0 ] && [ -n "$$line" ]; then \
 	  echo "caught      $(1): $$line"; \
 	else \
 	  echo "not caught  $(1): exit status $$status, no line matching '$(2)'"; \
@@ -64,71 +68,97 @@ endef
 
 checks-bad:
 	rm -rf $(BAD_WORK)
-	mkdir -p $(BAD_WORK)
+	mkdir -p $(BAD_GOOD)
+
+# GOOD INPUTS
+# The good databases are linked into the work folder because the clock report writes its SPEF next to the
+# database that it reads and the floorplan check reads the first synthesis from there.
+	ln -s $(abspath $(CHECKS_BAD_ODB)) $(BAD_GOOD)/6_final.odb
+	ln -s $(abspath $(CHECKS_BAD_PLACED_ODB)) $(BAD_GOOD)/3_place.odb
+	ln -s $(dir $(abspath $(CHECKS_BAD_PLACED_ODB)))1_synth.odb $(BAD_GOOD)/1_synth.odb
+	ln -s $(dir $(abspath $(CHECKS_BAD_PLACED_ODB)))1_synth.odb $(BAD_WORK)/1_synth.odb
+	$(MAKE) --no-print-directory yield-rules YIELD_RULES_ODB=$(BAD_GOOD)/6_final.odb CHECK_WORK=$(BAD_GOOD) \
+	  > $(BAD_GOOD)/yield_rules.log 2>&1 || true
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_ODB=$(BAD_GOOD)/6_final.odb CHECK_WORK=$(BAD_GOOD) \
+	  > $(BAD_GOOD)/scan_shift.log 2>&1 || true
+	$(MAKE) --no-print-directory four-state FOUR_STATE_WORK=$(BAD_GOOD)/four_state \
+	  > $(BAD_GOOD)/four_state.log 2>&1 || true
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(BAD_GOOD)/6_final.odb CHECK_WORK=$(BAD_GOOD) \
+	  > $(BAD_GOOD)/clock_report.log 2>&1 || true
+	$(BAD_ORFS) LOG_DIR=$(BAD_GOOD)/logs run RUN_SCRIPT=$(FLOW_DIR)/place_check.tcl RUN_LOG_NAME_STEM=place_check \
+	  PLACE_CHECK_ODB=$(BAD_GOOD)/3_place.odb > $(BAD_GOOD)/place_check.log 2>&1 || true
+	$(BAD_ORFS) LOG_DIR=$(BAD_GOOD)/logs run RUN_SCRIPT=$(PROJECT_DIR)/scripts/floorplan_check.tcl \
+	  RUN_LOG_NAME_STEM=floorplan_check FLOORPLAN_CHECK_ODB=$(BAD_GOOD)/3_place.odb \
+	  > $(BAD_GOOD)/floorplan_check.log 2>&1 || true
+	@for check in 'YIELD RULES' 'SCAN SHIFT' 'FOUR STATE' 'CLOCK REPORT' 'PLACE CHECK' 'FLOORPLAN CHECK'; do \
+	  line=$$(grep -h -m 1 "^$$check" $(BAD_GOOD)/*.log | grep -v 'cannot run'); \
+	  [ -n "$$line" ] || { echo "checks-bad: $$check gave no verdict on the good input"; exit 1; }; \
+	  echo "good input: $$line"; \
+	done
 
 # YIELD RULES
-	$(call damage,reserved_track_wire,$(CHECKS_BAD_ODB))
-	$(call expect_miss,reserved_track_wire,^MISS shapes on reserved M6 and M7 tracks +[1-9],\
+	$(call damage,reserved_track_wire,$(BAD_GOOD)/6_final.odb)
+	$(call expect_miss,reserved_track_wire,^MISS shapes on reserved M6 and M7 tracks,$(BAD_GOOD)/yield_rules.log,\
 	  $(MAKE) --no-print-directory yield-rules YIELD_RULES_ODB=$(BAD_WORK)/reserved_track_wire.odb \
 	  CHECK_WORK=$(BAD_WORK)/reserved_track_wire)
-	$(call damage,unpadded_cell,$(CHECKS_BAD_ODB))
-	$(call expect_miss,unpadded_cell,^MISS unpadded cells with 5\+ signal pins +[1-9],\
+	$(call damage,unpadded_cell,$(BAD_GOOD)/6_final.odb)
+	$(call expect_miss,unpadded_cell,^MISS unpadded cells with 5\+ signal pins,$(BAD_GOOD)/yield_rules.log,\
 	  $(MAKE) --no-print-directory yield-rules YIELD_RULES_ODB=$(BAD_WORK)/unpadded_cell.odb \
 	  CHECK_WORK=$(BAD_WORK)/unpadded_cell)
 
-# The trunk count may already miss on the good run, so the damaged copy must count more trunk wires than the
-# good database does in the same check.
-	-$(MAKE) --no-print-directory yield-rules YIELD_RULES_ODB=$(abspath $(CHECKS_BAD_ODB)) \
-	  CHECK_WORK=$(BAD_WORK)/good_yield_rules > $(BAD_WORK)/good_yield_rules.log 2>&1
-	$(call damage,trunk_wire_m3,$(CHECKS_BAD_ODB))
+# The trunk count may already miss on the good run, so here the damaged copy must count more trunk wires.
+	$(call damage,trunk_wire_m3,$(BAD_GOOD)/6_final.odb)
 	@$(MAKE) --no-print-directory yield-rules YIELD_RULES_ODB=$(BAD_WORK)/trunk_wire_m3.odb \
 	  CHECK_WORK=$(BAD_WORK)/trunk_wire_m3 > $(BAD_WORK)/trunk_wire_m3.log 2>&1; \
 	count() { sed -n 's/^[A-Z]* *clock trunk wiring below M6 *\([0-9]*\) wires.*/\1/p' $$1; }; \
-	good=$$(count $(BAD_WORK)/good_yield_rules.log); \
+	good=$$(count $(BAD_GOOD)/yield_rules.log); \
 	bad=$$(count $(BAD_WORK)/trunk_wire_m3.log); \
 	line=$$(grep -m 1 '^MISS clock trunk wiring below M6' $(BAD_WORK)/trunk_wire_m3.log); \
 	if [ -n "$$good" ] && [ -n "$$bad" ] && [ -n "$$line" ] && [ "$$bad" -gt "$$good" ]; then \
-	  echo "caught      trunk_wire_m3: $$line ($$good wires on the good database)"; \
+	  echo "caught      trunk_wire_m3: $$line ($$good wires on the good input)"; \
 	else \
-	  echo "not caught  trunk_wire_m3: trunk wires '$$bad' on the copy against '$$good' on the good database"; \
+	  echo "not caught  trunk_wire_m3: trunk wires '$$bad' on the copy against '$$good' on the good input"; \
 	fi | tee -a $(BAD_WORK)/verdicts.txt
 
 # SCAN SHIFT
-	$(call damage,broken_scan_chain,$(CHECKS_BAD_ODB))
-	$(call expect_miss,broken_scan_chain,^MISS chain +3 ,\
+	$(call damage,broken_scan_chain,$(BAD_GOOD)/6_final.odb)
+	$(call expect_miss,broken_scan_chain,^MISS chain +3 ,$(BAD_GOOD)/scan_shift.log,\
 	  $(MAKE) --no-print-directory scan-shift SCAN_SHIFT_ODB=$(BAD_WORK)/broken_scan_chain.odb \
 	  CHECK_WORK=$(BAD_WORK)/broken_scan_chain)
 
 # FOUR STATE
 	@echo "checks-bad: unreset_sideband"
-	tclsh $(BAD_CASES)/unreset_sideband.tcl $(DESIGN_JSON) $(BAD_WORK)/unreset_sideband
-	$(call expect_miss,unreset_sideband,^MISS m_spec_t(last|user) +[1-9],\
+	tclsh $(BAD_CASES)/unreset_register.tcl $(DESIGN_JSON) $(BAD_WORK)/unreset_sideband sideband
+	$(call expect_miss,unreset_sideband,^MISS m_spec_t(last|user) ,$(BAD_GOOD)/four_state.log,\
 	  $(MAKE) --no-print-directory four-state FOUR_STATE_JSON=$(BAD_WORK)/unreset_sideband/design.json \
-	  FOUR_STATE_WORK=$(BAD_WORK)/unreset_sideband/work)
+	  FOUR_STATE_WORK=$(BAD_WORK)/unreset_sideband/four_state)
+	@echo "checks-bad: unreset_valid"
+	tclsh $(BAD_CASES)/unreset_register.tcl $(DESIGN_JSON) $(BAD_WORK)/unreset_valid valid
+	$(call expect_miss,unreset_valid,^MISS m_spec_tvalid ,$(BAD_GOOD)/four_state.log,\
+	  $(MAKE) --no-print-directory four-state FOUR_STATE_JSON=$(BAD_WORK)/unreset_valid/design.json \
+	  FOUR_STATE_WORK=$(BAD_WORK)/unreset_valid/four_state)
 
 # CLOCK REPORT
-	$(call damage,slvt_swap,$(CHECKS_BAD_ODB))
-	$(call expect_miss,slvt_swap,^MISS SLVT share of cells,\
+	$(call damage,slvt_swap,$(BAD_GOOD)/6_final.odb)
+	$(call expect_miss,slvt_swap,^MISS SLVT share of cells,$(BAD_GOOD)/clock_report.log,\
 	  $(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(BAD_WORK)/slvt_swap.odb \
 	  CHECK_WORK=$(BAD_WORK)/slvt_swap)
 
 # PLACEMENT CHECK
-	$(call damage,unconnected_supply,$(CHECKS_BAD_PLACED_ODB))
-	$(call expect_miss,unconnected_supply,^PLACE CHECK FAIL: [0-9]+ supply pins on no net,\
+	$(call damage,unconnected_supply,$(BAD_GOOD)/3_place.odb)
+	$(call expect_miss,unconnected_supply,^PLACE CHECK FAIL: [0-9]+ supply pins on no net,$(BAD_GOOD)/place_check.log,\
 	  $(BAD_ORFS) LOG_DIR=$(BAD_WORK)/unconnected_supply/logs run RUN_SCRIPT=$(FLOW_DIR)/place_check.tcl \
 	  RUN_LOG_NAME_STEM=place_check PLACE_CHECK_ODB=$(BAD_WORK)/unconnected_supply.odb)
 	@echo "checks-bad: unmatched_constraint"
 	tclsh $(BAD_CASES)/unmatched_constraint.tcl $(PROJECT_DIR)/constraints/mse_flow.sdc $(BAD_WORK)/unmatched_constraint.sdc
-	$(call expect_miss,unmatched_constraint,^PLACE CHECK FAIL: the SDC gave [1-9],\
+	$(call expect_miss,unmatched_constraint,^PLACE CHECK FAIL: the SDC gave,$(BAD_GOOD)/place_check.log,\
 	  $(BAD_ORFS) LOG_DIR=$(BAD_WORK)/unmatched_constraint/logs run RUN_SCRIPT=$(FLOW_DIR)/place_check.tcl \
-	  RUN_LOG_NAME_STEM=place_check PLACE_CHECK_ODB=$(abspath $(CHECKS_BAD_PLACED_ODB)) \
+	  RUN_LOG_NAME_STEM=place_check PLACE_CHECK_ODB=$(BAD_GOOD)/3_place.odb \
 	  PLACE_CHECK_SDC=$(BAD_WORK)/unmatched_constraint.sdc)
 
 # FLOORPLAN CHECK
-# The check reads the first synthesis from the folder of the database that it checks.
-	$(call damage,flipped_bank,$(CHECKS_BAD_PLACED_ODB))
-	ln -s $(dir $(abspath $(CHECKS_BAD_PLACED_ODB)))1_synth.odb $(BAD_WORK)/1_synth.odb
-	$(call expect_miss,flipped_bank,^MISS bank0 orientation,\
+	$(call damage,flipped_bank,$(BAD_GOOD)/3_place.odb)
+	$(call expect_miss,flipped_bank,^MISS bank0 orientation,$(BAD_GOOD)/floorplan_check.log,\
 	  $(BAD_ORFS) LOG_DIR=$(BAD_WORK)/flipped_bank/logs run RUN_SCRIPT=$(PROJECT_DIR)/scripts/floorplan_check.tcl \
 	  RUN_LOG_NAME_STEM=floorplan_check FLOORPLAN_CHECK_ODB=$(BAD_WORK)/flipped_bank.odb)
 

@@ -55,7 +55,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set sinks [$net getITerms]
-  if {[llength $sinks] == 1 && [string match BUF* [[[lindex $sinks 0] getInst] getMaster] getName]]} {
+  if {[llength $sinks] == 1 && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
     continue
   }
   set box [$bterm getBBox]
@@ -71,7 +71,7 @@ foreach bterm [$block getBTerms] {
 # after they are drawn again.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 0
 
 # LEGALIZATION
@@ -111,8 +111,12 @@ utl::info FLW 982 "Removed the wires of $removed nets."
 source $::env(MSE_PROJECT_DIR)/flow/global_route_setup.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # FILL AND SUPPLY

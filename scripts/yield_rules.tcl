@@ -219,9 +219,19 @@ if {$reserved_total > 0} {
 
 # CLOCK TRUNKS
 # The tree is traced from the clock ports through buffers, inverters and clock gates. A trunk net drives at
-# least one of those; a leaf net drives only register, latch and SRAM clock pins.
+# least one of those; a leaf net drives only register, latch and SRAM clock pins. A buffer or inverter that
+# drives no net is one of the tree builder's dummy loads, which balance a leaf net's load: it is a sink of
+# that leaf net and not part of the tree (on r4, counting them as tree cells made 1,031 leaf nets trunks).
 proc tree_cell {inst} {
-  return [regexp {^(BUF|INV|HB|CKINV|ICG)} [[$inst getMaster] getName]]
+  if {![regexp {^(BUF|INV|HB|CKINV|ICG)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }
 set trunks {}
 set mixed {}
@@ -279,6 +289,7 @@ set trunk_length 0
 set mixed_shapes 0
 set unrouted_trunks 0
 set trunk_examples {}
+set reach_counts {}
 foreach net $trunks {
   if {[$net getWire] eq "NULL"} {
     incr unrouted_trunks
@@ -309,6 +320,17 @@ foreach net $trunks {
       }
     }
     if {!$access} {
+      # How far the wire reaches beyond the nearest pin's box, in whole um, for the distribution below.
+      set reach ""
+      foreach pin $pins {
+        lassign $pin pin_x_min pin_y_min pin_x_max pin_y_max
+        set beyond [expr {max(0, $pin_x_min + $stub - $x_min, $x_max - $pin_x_max + $stub,
+                                 $pin_y_min + $stub - $y_min, $y_max - $pin_y_max + $stub)}]
+        if {$reach eq "" || $beyond < $reach} {
+          set reach $beyond
+        }
+      }
+      dict incr reach_counts [expr {min(10, int(ceil(double($reach) / $dbu)))}]
       incr trunk_shapes
       incr mixed_shapes [dict get $mixed $net]
       set trunk_length [expr {$trunk_length + max($x_max - $x_min, $y_max - $y_min)}]
@@ -323,6 +345,9 @@ foreach example $trunk_examples {
   puts "info trunk wiring below M6: $example"
 }
 puts "info trunk wires below M6 on nets that also clock registers or SRAMs: $mixed_shapes of $trunk_shapes"
+foreach reach [lsort -integer [dict keys $reach_counts]] {
+  puts "info trunk wires below M6 reaching up to $reach um (10: 10 or more) beyond a pin of the net: [dict get $reach_counts $reach]"
+}
 set trunks_judged [expr {$routed_nets > 0 && [llength $trunks] > 0 && $unrouted_trunks == 0}]
 if {!$trunks_judged} {
   judge "clock trunk wiring below M6" 0 \

@@ -19,7 +19,7 @@ module four_state_tb;
   logic         m_spec_tvalid;
   logic         m_spec_tlast;
   logic [15:0]  m_spec_tuser;
-  logic         m_spec_tready = 1'b1;
+  logic         m_spec_tready = 1'b0;
 
   always #0.4545 core_clk = !core_clk;
   always #0.6665 fabric_clk = !fabric_clk;
@@ -99,6 +99,15 @@ module four_state_tb;
       send({4'd0, 12'(t), 16'h0000, {4{12'(t + 1), 12'(100 - t)}}}, t == tones - 1, 1'b0);
     end
   endtask
+
+  // SINK HELD BACK
+  // The sink is not ready through the resets and for 40 fabric cycles after them, so that a valid register
+  // without a reset can't clear itself through a completed beat and hide its unknown state.
+  initial begin
+    wait (fabric_rst_n === 1'b1);
+    repeat (40) @(posedge fabric_clk);
+    m_spec_tready = 1'b1;
+  end
 
   initial begin
     // RESETS AT MINIMUM LENGTH

@@ -95,7 +95,10 @@ run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
 `make signoff` runs the whole sign-off on that run and the own checks
 (`make checks`: yield rules, scan shift, four-state reset, clock report), and
 `make views` writes the hand-off views (GDS, abstract LEF, a timing model per
-corner, netlist, SPEF and SDC) to build/NAME/views.
+corner, netlist, SPEF and SDC) to build/NAME/views. `make checks-bad
+FLOW_RUN=NAME` runs every own check on damaged copies of that run, made by the
+scripts in tests/cases, and fails unless each check misses its damaged item
+(runs/own_checks.rst).
 
 | folder | contents |
 |---|---|
@@ -104,6 +107,7 @@ corner, netlist, SPEF and SDC) to build/NAME/views.
 | constraints/ | mse_func.sdc (with mse_func_mode.sdc for sign-off, mse_flow.sdc for the flow) and mse_shift.sdc |
 | flow/ | flow stages on OpenROAD-flow-scripts |
 | scripts/ | own checks and the layout picture |
+| tests/ | simulation models of the SRAMs and clock gate, damaged inputs for the own checks |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | plan, interface specification, design review |
 | runs/ | run table and records |
