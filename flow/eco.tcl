@@ -7,7 +7,9 @@
 # Routing: detailed_route run on the routed database with the old wires in place took the stored guides of
 # every net, routed all of them again over their own wires and crashed (r4). So every signal and clock wire
 # is removed, the global route is run again with the stage's settings, and the detailed route runs as in the
-# route stage. The new routes follow the same placement, so parasitics change little.
+# route stage. The new routes follow the same placement, so parasitics change little. On r7 this route broke
+# four of the deck's rules near the cell pins (V1.M2.EN.2 with 31,881 markers in the windows that sign-off
+# sampled, M2.S.6, M3.S.6, V1.S.3) that the route stage's did not, so make runs the stage only on request.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb

@@ -101,15 +101,35 @@ does not give yet.
      - r5.rst
    * - r6
      - f631be6 on r4's placement
-     - detailed route, not finished at this record
-     - +0.2 (global route)
+     - GDS (no whole sign-off: r4's supply grid)
+     - +1.8 (final report)
      - 0
-     - +10.0 (global route)
+     - -9.2 (final report)
      - 0
+     - 0 router violations
      - \-
+     - r5.rst, r7.rst
+   * - r6eco
+     - ECO stage of 34f1a38 on r6's routed database
+     - GDS; sign-off of slack, clocks, electrical
+     - +1.9
+     - 0
+     - +2.3
+     - 0
+     - 0 router violations
      - \-
-     - r5.rst
+     - r7.rst
+   * - r7
+     - make from scratch with the flow of r7.rst
+     - GDS and whole sign-off (OPEN: clocks)
+     - +19.2
+     - 0
+     - +1.2
+     - 0
+     - 0 router violations; deck: 0 items
+     - 19,017
+     - r7.rst
 
-Slacks of r4 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Slacks of r4, r6eco and r7 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of the
 latest whole sign-off in signoff.csv.

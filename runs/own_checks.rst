@@ -9,22 +9,28 @@ the bad inputs from run r4 into build/checks-bad, with one script per fault in
 tests/cases, and runs every check first on r4 itself and then on each damaged
 copy. A case counts as caught only if the check exits with a failure, prints
 the miss of the item that the fault breaks, and does not miss that item on r4
-already. The target fails if any case is not caught, and one is not: the
-four-state run passes a copy whose m_spec_tvalid register has no reset.
+already. The target fails if any case is not caught.
 
 The routed cases start from r4's final database (6_final.odb). The placement
 and floorplan cases start from r4's placed database, which is r2's placement
-(record of run r4). The run below (checks-bad-r4) used the checkout at commit
-8b8a43f with flow/checks.mk and tests/cases as they are here, on 4 threads,
-one job after another, and took 36 minutes. It ended::
+(record of run r4). We ran the target twice, on 4 threads, one job after
+another, with flow/checks.mk and tests/cases as they are here. The first run
+(checks-bad-r4, checkout of commit 8b8a43f, 36 minutes) caught nine of the ten
+cases and ended::
 
     not caught  unreset_valid: exit status 0, no line matching '^MISS m_spec_tvalid '
     CHECKS BAD: 1 of 10 damaged inputs not caught
 
+The four-state testbench then got the fix described below, and the second run
+(checks-bad-r4b, commit 34f1a38 with that testbench) caught all ten::
+
+    caught      unreset_valid: MISS m_spec_tvalid    39 unknown samples
+    CHECKS BAD: all 10 damaged inputs caught
+
 Cases
 -----
 
-.. list-table:: Check output on r4 and on the damaged copy (run checks-bad-r4)
+.. list-table:: Check output on r4 and on the damaged copy (runs checks-bad-r4 and checks-bad-r4b)
    :header-rows: 1
 
    * - check
@@ -63,7 +69,8 @@ Cases
      - the reset of main_valid, the register behind m_spec_tvalid, removed
        from a copy of the RTL (unreset_register.tcl)
      - ``PASS m_spec_tvalid 0 unknown samples``
-     - ``PASS m_spec_tvalid 0 unknown samples``, not caught
+     - ``MISS m_spec_tvalid 39 unknown samples`` (checks-bad-r4b); the first
+       run passed it
    * - clock report
      - RVT and LVT cells swapped to their SLVT twins until 40% of the logic
        cells are SLVT (slvt_swap.tcl)
@@ -90,19 +97,17 @@ lines in build/checks-bad/good.
 The missed reset
 ----------------
 
-The four-state testbench holds m_spec_tready at 1 from time zero. While
+The four-state testbench held m_spec_tready at 1 from time zero. While
 m_spec_tready is high, main_valid reloads every cycle from the read and skid
-registers, which the reset clears, so it is known before the reset ends even
-without a reset of its own. With m_spec_tready low through the resets and for
-40 fabric cycles after them, in a variant of the testbench that is not in the
-repository, the same copy gave::
+registers, which the reset clears, so it was known before the reset ended even
+without a reset of its own, and the first run passed the damaged copy. The
+testbench now keeps m_spec_tready low through the resets and for 40 fabric
+cycles after them. With that, the damaged copy gives::
 
     unknown m_spec_tvalid at 13.340 ns
     MISS m_spec_tvalid    39 unknown samples
 
-and the RTL as it stands passed. The four-state testbench needs a run with
-m_spec_tready low across the resets. Until it has one, checks-bad fails on
-this case, which stands in signoff/pending.
+and the RTL as it stands still passes every item of the four-state run.
 
 Notes
 -----

@@ -8,9 +8,9 @@ product of each antenna with a reference antenna, sums tones into 64 groups
 keeps a 36-packet history in six SRAMs and sends a 32-bin Doppler spectrum of
 every stream once per hop on a second AXI4-Stream in the fabric clock domain.
 
-![routed layout](runs/r4/layout.png)
+![routed layout](runs/r7/layout.png)
 
-The routed block of run r4, without filler and tap cells: six history banks in
+The routed block of run r7, without filler and tap cells: six history banks in
 three facing pairs along the north edge, the background SRAM on the west side,
 logic below.
 
@@ -18,63 +18,61 @@ logic below.
 
 The design is **not signed off**. The RTL is frozen at commit 10d7708, and the
 outline with it: core 288.738 x 169.830 um, die 292.410 x 171.990 um
-(die_area_um2 50,291.6). Run r4 is the first routed GDS, and the whole
-sign-off on it ended in SIGNOFF FAIL with 24 checks passed and four failed
-(drc, slack, clocks, electrical). Every miss stands in signoff/pending with its
-figure, the own checks' misses under keys without a colon. runs/r4.rst has the
-record.
+(die_area_um2 50,291.6). Run r7, built by `make` from synthesis to GDS, ended
+its whole sign-off in SIGNOFF OPEN: 27 checks passed and one, clocks, is open
+on the clock-pin slew at the typical corner (21 pins of one leaf net). That
+miss stands in signoff/pending with its figure, and so do the own checks'
+misses (trunk wiring below M6, clock skew and insertion delay) under keys
+without a colon. runs/r7.rst has the record.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +1.2 ps | r4, sign-off |
-| fabric clock, setup | 1,333 ps | met | r4, sign-off |
-| hold, both modes | 0 at every corner | -9.2 ps at the fast corner (15 endpoints), -1.1 ps at the slow (one scan input) | r4, sign-off |
-| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps | budgets met; port skew 49.4 ps against 45.5 ps on 2 of 276 registers | r4, sign-off |
-| hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | r4, sign-off |
-| latency (bench_latency_cycles) | at most 60 cycles | 57 | r4, sign-off |
-| input stall (bench_input_stall_cycles) | 0 | 0 | r4, sign-off |
-| SLVT share | at most 35% of cells | 24.8% | r4, clock report |
+| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +19.2 ps | r7, sign-off |
+| fabric clock, setup | 1,333 ps | met | r7, sign-off |
+| hold, both modes | 0 at every corner | met, +1.2 ps at the fast corner | r7, sign-off |
+| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 35.5 ps | r7, sign-off |
+| clock-pin slew | 60 ps at the typical corner | 93.0 ps on 21 of 20,753 pins | r7, sign-off |
+| hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | r7, sign-off |
+| latency (bench_latency_cycles) | at most 60 cycles | 57 | r7, sign-off |
+| input stall (bench_input_stall_cycles) | 0 | 0 | r7, sign-off |
+| SLVT share | at most 35% of cells | 24.9% | r7, clock report |
 | outline | 1.7:1, long side south, 52% starting utilization | 1.700:1, 52.00% | r2, floorplan check |
-| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | 119.1 ps, 394.3 ps | r4, clock report |
-| IR drop | 2.5% per rail | 1.07% (7.5 mV) | r4, sign-off |
-| DRC, LVS, routing | clean | LVS and routing clean; 13 rule items fail in the supply grid's via stacks | r4, sign-off |
-| slew and capacitance | Liberty's limits | slew up to 0.368 ns against 0.32 ns on 64 to 90 pins; clock slew 138 ps against 60 ps on 28 pins | r4, sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 11,586 wires | r4, yield rules |
-| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | r4, scan shift |
+| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | 121.5 ps, 402.2 ps | r7, clock report |
+| IR drop | 2.5% per rail | 0.79% (5.6 mV) | r7, sign-off |
+| DRC, LVS, routing | clean | clean (deck on 108 of 540 windows) | r7, sign-off |
+| slew and capacitance | Liberty's limits | met | r7, sign-off |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 842 wires (489.4 um) | r7, yield rules |
+| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | r7, scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | RTL of 10d7708 |
-| equivalence, RTL match, crossings | proved | passed (101 of 63,974 RTL compare points on random cycles) | r4, sign-off |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | r4, sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | r4, sign-off |
-| instances | about 51,000 (plan estimate) | 130,336 placed, 119,206 at synthesis | r4, sign-off |
-| power on the workload | none set | 89.0 mW | r4, sign-off |
+| equivalence, RTL match, crossings | proved | passed (95 of 63,974 RTL compare points on random cycles) | r7, sign-off |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | r7, sign-off |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | r7, sign-off |
+| instances | about 51,000 (plan estimate) | 129,773 placed, 119,206 at synthesis | r7, sign-off |
+| power on the workload | none set | 88.8 mW | r7, sign-off |
 
-Sign-off figures come from `signoff run signoff/mse.toml -D run=r4` with the
-configuration of commit 690c472, on the layout that the flow of commit 25c306f
-built; runs/signoff.csv keeps them. The clock report's figures are from the
-script of commit 6fc866c.
+Sign-off figures come from `signoff run signoff/mse.toml -D run=r7` on the
+layout that `make` built (runs/r7.rst names the flow's commits);
+runs/signoff.csv keeps them. The own checks' figures are from `make checks` on
+r7's final database.
 
 ## Open items
 
-- DRC: the supply grid's via stacks from M9 to the rails break spacing and
-  enclosure rules on M5 to M9; the grid needs a wider cut pitch and M7
-  enclosure, and the design a new floorplan stage.
-- Hold misses of a few ps and the slews over the limit. A scripted ECO on the
-  routed database crashed in detailed routing (runs/r4.rst), so no ECO stage is
-  in the flow yet.
-- Clock: skew and insertion delay over target, clock slew at the typical corner,
-  and two port registers too far from the mean arrival.
-- Yield rule: clock trunk wiring below M6, mostly on trunk nets that also clock
-  registers and so are routed as leaves.
-- The stock flow buffers the ports before the scan chains exist, so three scan
-  inputs of r4 reach a register unbuffered. The flow now buffers them after the
-  tree and repairs slews with a 20% margin after global routing (run r5), but
-  no routed run has these changes yet.
-- The design is 2.6 times the plan's instance estimate (runs/synth_lanes.rst).
-- The hand-off views were written for r4 (build/r4/views: GDS, abstract LEF,
-  slow and fast timing models, netlist, SPEF, SDC) and have not been checked
-  at an SoC level.
+- Clock-pin slew at the typical corner: one leaf net of the register tree
+  (30 registers over 69 x 24 um) is wider than the tree builder's cluster
+  diameter. Such leaves need a second leaf buffer after the tree.
+- Clock skew and insertion delay over target.
+- Yield rule: the detailed router leaves trunk clock nets on M2 to M5 up to
+  10 um from their pins, although the global router keeps them on M6 and M7.
+- The ECO stage (`make eco`) repairs hold on extracted parasitics and routes
+  again; its route broke rules near the cell pins on r7, so it is not part of
+  the chain to the GDS. r7 needed no ECO.
+- The DRC deck ran on 108 of the die's 540 windows; the rest were not checked.
+- The design is 2.5 times the plan's instance estimate (runs/synth_lanes.rst).
+- The hand-off views were written for r7 (build/r7/views: GDS, abstract LEF,
+  slow and fast timing models, netlist, SPEF, SDC), one corner a session, and
+  have not been checked at an SoC level.
 
 ## Using it
 
