@@ -165,8 +165,9 @@ Every check passed except clocks, whose one miss stands in signoff/pending::
      - 130,336
      - 129,773
 
-The DRC deck ran on 108 of the die's 540 windows, as the sign-off draws them;
-the other windows were not checked. Equivalence rests on random simulation for
+The DRC deck ran on 108 of the die's 540 windows, as the sign-off draws them.
+A second draw (``--only drc --seed 2``, 108 windows, signoff-r7-drc-seed2)
+passed as well; windows in neither draw were not checked. Equivalence rests on random simulation for
 95 of 63,974 compare points, as on r4.
 
 Own checks

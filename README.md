@@ -41,7 +41,7 @@ without a colon. runs/r7.rst has the record.
 | outline | 1.7:1, long side south, 52% starting utilization | 1.700:1, 52.00% | r2, floorplan check |
 | core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | 121.5 ps, 402.2 ps | r7, clock report |
 | IR drop | 2.5% per rail | 0.79% (5.6 mV) | r7, sign-off |
-| DRC, LVS, routing | clean | clean (deck on 108 of 540 windows) | r7, sign-off |
+| DRC, LVS, routing | clean | clean (deck on two draws of 108 of 540 windows) | r7, sign-off |
 | slew and capacitance | Liberty's limits | met | r7, sign-off |
 | yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 842 wires (489.4 um) | r7, yield rules |
 | scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | r7, scan shift |
@@ -68,7 +68,8 @@ r7's final database.
 - The ECO stage (`make eco`) repairs hold on extracted parasitics and routes
   again; its route broke rules near the cell pins on r7, so it is not part of
   the chain to the GDS. r7 needed no ECO.
-- The DRC deck ran on 108 of the die's 540 windows; the rest were not checked.
+- The DRC deck ran on two draws of 108 of the die's 540 windows; windows in
+  neither draw were not checked.
 - The design is 2.5 times the plan's instance estimate (runs/synth_lanes.rst).
 - The hand-off views were written for r7 (build/r7/views: GDS, abstract LEF,
   slow and fast timing models, netlist, SPEF, SDC), one corner a session, and
