@@ -87,8 +87,8 @@ It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`
 the flow through placement with its own checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on the placed database and the floorplan check
-(scripts/floorplan_check.tcl). It took 45 minutes on this machine in a fresh
-clone with an empty HOME (commit 6fc866c).
+(scripts/floorplan_check.tcl). It took 34 minutes on this machine in a fresh
+clone with an empty HOME (commit 097f725).
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
 `make signoff` runs the whole sign-off on that run and the own checks
