@@ -108,5 +108,5 @@ scripts in tests/cases, and fails unless each check misses its damaged item
 | scripts/ | own checks and the layout picture |
 | tests/ | simulation models of the SRAMs and clock gate, damaged inputs for the own checks |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | plan, interface specification, design review |
+| doc/ | plan, interface specification, integration notes, design review |
 | runs/ | run table and records |
