@@ -21,7 +21,8 @@ took the slow clock-to-output and hid hold misses at the top.
    * - mse.gds
      - the final layout, filler and taps included
    * - mse.lef
-     - abstract (pins on M4, M5 and M9, obstructions over every occupied layer)
+     - abstract (pins on M4, M5 and M9; obstructions over every occupied
+       layer except the reserved M6 and M7 tracks)
    * - mse_slow.lib, mse_fast.lib
      - timing models at the slow and fast corners, from extracted parasitics
    * - mse.v, mse.spef
@@ -120,9 +121,10 @@ Routing over the block
 ----------------------
 
 One M7 track in four and one M6 track in eight are kept free of every shape
-inside the block, for SoC routing across it. Note that the abstract LEF blocks
-each occupied layer over the whole area and does not cut these tracks out, so
-a top router will not see them until the abstract is written with them open.
+inside the block, for SoC routing across it: 1,142 M7 tracks and 335 M6
+tracks, each one wire width (32 nm) wide. The abstract LEF obstructs every
+other layer over the whole block, and M6 and M7 everywhere except on these
+tracks, so a top router can use them at the layer's own width.
 
 Yield rule counts
 -----------------
@@ -155,5 +157,4 @@ Open items at hand-off
 - core_clk skew 121.5 ps and insertion delay 402.2 ps at the slow corner,
   against 80 and 350 ps.
 - The clock trunk wiring count above is not zero.
-- The abstract does not open the reserved tracks.
 - The views have not been read into an SoC-level run.
