@@ -2,14 +2,8 @@
 # Runs after fill on 5_route.odb and writes it back; the database that it started from stays as
 # 5_route_pre_eco.odb. It mends what extracted parasitics show and the estimate at global route did not:
 # hold misses of a few ps at the fast corner (r4: 15 endpoints, -9.2 ps worst), slews over the limit and
-# input ports that reach a register unbuffered. Only new and resized cells move.
-#
-# Routing: detailed_route run on the routed database with the old wires in place took the stored guides of
-# every net, routed all of them again over their own wires and crashed (r4). So every signal and clock wire
-# is removed, the global route is run again with the stage's settings, and the detailed route runs as in the
-# route stage. The new routes follow the same placement, so parasitics change little. On r7 this route broke
-# four of the deck's rules near the cell pins (V1.M2.EN.2 with 31,881 markers in the windows that sign-off
-# sampled, M2.S.6, M3.S.6, V1.S.3) that the route stage's did not, so make runs the stage only on request.
+# input ports that reach a register unbuffered. Only new and resized cells move, and only the nets on them
+# are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
@@ -19,15 +13,25 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-# One extraction serves every corner, with the cut resistances (ohm) that the sign-off's extraction uses.
-foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+# extract_parasitics rewrites every wire of the database that it reads and drops the detailed router's
+# patches (all 220,332 of r7's routed database). Written after it, r7's ECO broke V1.M2.EN.2, M2.S.6, M3.S.6
+# and V1.S.3 near the cell pins, and r4's ECO, which extracted before routing, crashed the router. So it
+# never runs in this session: each database is extracted from its file in a session of its own, and only
+# the SPEF comes back.
+proc eco_extract {odb name} {
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  set script $::env(OBJECTS_DIR)/$name.tcl
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  # One extraction serves every corner, with the cut resistances (ohm) that the sign-off's extraction uses.
+  puts $channel {foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}}
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec {*}$::env(OPENROAD_CMD) $script >& $::env(LOG_DIR)/$name.log
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -38,15 +42,33 @@ proc eco_report {when} {
   report_worst_slack -min -digits 1
   report_check_types -max_slew -max_capacitance -violators
 }
-eco_extract 5_4_eco_before
+eco_extract $::env(RESULTS_DIR)/5_route_pre_eco.odb 5_4_eco_before
 eco_report "Before the ECO"
 
 # STATE BEFORE THE CHANGES
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 remove_fillers
+source $::env(MSE_PROJECT_DIR)/flow/global_route_setup.tcl
+global_route -start_incremental
 
 # PORT BUFFERS
 # Every switching input port drives one buffer, as the electrical check asks. Timing repair after the tree
@@ -69,8 +91,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # DESIGN RULES AND TIMING
-# The hold margin covers the difference between this extraction and the sign-off's timing of the same routes
-# after they are drawn again.
+# The hold margin covers the difference between this extraction and the sign-off's timing of the same routes.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin 5
@@ -81,7 +102,7 @@ repair_timing -setup -setup_margin 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -92,27 +113,38 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    incr changed
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    dict set changed $name 1
   }
 }
-utl::info FLW 981 "The ECO added, resized or moved $changed cells."
+utl::info FLW 981 "The ECO added, resized or moved [dict size $changed] cells."
 
-# ROUTING AGAIN
-set removed 0
+# NETS ROUTED AGAIN
+# A net loses its wires when it gained or lost a pin or one of its cells is new, moved or resized. The
+# other wires stay as the route stage drew them.
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins [net_pins $net]
+  set dirty [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set dirty 1
+    }
+  }
+  if {$dirty} {
     odb::dbWire_destroy [$net getWire]
-    incr removed
+    incr rerouted
   }
 }
-utl::info FLW 982 "Removed the wires of $removed nets."
-source $::env(MSE_PROJECT_DIR)/flow/global_route_setup.tcl
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 982 "Removed the wires of $rerouted nets."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
@@ -125,7 +157,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-eco_extract 5_4_eco_after
-eco_report "After the ECO"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# RESULT
+eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_after
+eco_report "After the ECO"

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	MSE_DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	MSE_CORE_SIZE='$(MSE_CORE_SIZE)'
 
-.PHONY: synth floorplan place place-check floorplan-check cts grt route eco final views flow-clean
+.PHONY: synth floorplan place place-check floorplan-check cts grt route final views flow-clean
 
 $(DESIGN_JSON):
 	@echo "flow: $(DESIGN_JSON) is missing" >&2
@@ -76,17 +76,13 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route_
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
-# Filler cells go in after detailed routing, as the stock flow has it.
+# Filler cells go in after detailed routing, as the stock flow has it. The ECO then mends on extracted
+# parasitics what the estimate at global route left (hold misses of a picosecond or so, slews, port buffers)
+# and routes only the nets that it touched. It keeps the route stage's database as 5_route_pre_eco.odb.
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-
-# ECO ON THE ROUTED DATABASE
-# Not part of the chain to the GDS: its new detailed route broke V1.M2.EN.2, M2.S.6, M3.S.6 and V1.S.3
-# everywhere in r7, which the route stage's did not. It writes 5_route.odb again and keeps the routed one
-# as 5_route_pre_eco.odb; make final then continues from it.
-eco:
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 final: $(FLOW_RESULTS)/6_final.gds
