@@ -3,7 +3,7 @@ Integration notes
 
 ``mse`` is one flat hardened block, 292.410 x 171.990 um (die), with its seven
 SRAMs inside. These notes are for the SoC floorplan and timing owners. Figures
-are from run r7 (runs/r7.rst) unless a row says otherwise.
+are from run r8eco (runs/r8.rst) unless a row says otherwise.
 
 Views
 -----
@@ -63,7 +63,7 @@ The port budgets count from the mean clock arrival at the block's port
 registers, so the top must deliver each clock to the block's pin that much
 earlier than to its own registers on the same interface.
 
-.. list-table:: Mean clock arrival at the port registers, from the clock pin (r7, sign-off)
+.. list-table:: Mean clock arrival at the port registers, from the clock pin (r8eco, sign-off)
    :header-rows: 1
 
    * - clock
@@ -71,13 +71,13 @@ earlier than to its own registers on the same interface.
      - typical
      - fast
    * - core_clk
-     - 338 ps
-     - 260 ps
-     - 217 ps
+     - 329 ps
+     - 253 ps
+     - 213 ps
    * - fabric_clk
      - 221 ps
-     - 173 ps
-     - 147 ps
+     - 172 ps
+     - 146 ps
 
 .. list-table:: Port budgets (external delay, relative to the mean arrival)
    :header-rows: 1
@@ -104,7 +104,7 @@ earlier than to its own registers on the same interface.
      - none
      - synchronized inside; at most 800 ps to the first stage
 
-Port-register skew is 35.5 ps at the slow corner against 45.5 ps allowed.
+Port-register skew is 39.9 ps at the slow corner against 45.5 ps allowed.
 Inputs are timed with a BUFx4 driver and outputs with a 10 fF load.
 
 Power
@@ -114,7 +114,7 @@ VDD and VSS come in on M9 straps 1.6 um wide that alternate every 3.072 um
 across the whole block (47 of each), every one a pin over the full height.
 Below them, M8 straps in VDD and VSS pairs every 12 um join the M9 straps, and
 single-column via stacks reach the M2 rails and the SRAMs' M4 pins. Below M8
-there are no supply straps, only the cell rails on M1 and M2 and the stacks. The static IR drop was 0.79% (5.6 mV) with the
+there are no supply straps, only the cell rails on M1 and M2 and the stacks. The static IR drop was 0.79% (5.5 mV) with the
 supplies ideal at every M9 pin shape; the top's own drop adds to it.
 
 Routing over the block
@@ -129,7 +129,7 @@ tracks, so a top router can use them at the layer's own width.
 Yield rule counts
 -----------------
 
-.. list-table:: Own yield-rule check on r7's routed database
+.. list-table:: Own yield-rule check on r8eco's routed database
    :header-rows: 1
 
    * - rule
@@ -139,7 +139,7 @@ Yield rule counts
    * - unpadded cells with five or more signal pins
      - 0 of 34,515
    * - clock trunk wiring below M6 outside pin access
-     - 842 wires, 489.4 um (target 0, open)
+     - 916 wires, 548.5 um (target 0, open)
 
 Test
 ----
@@ -152,9 +152,7 @@ in. Shift mode runs at 100 MHz on both clocks.
 Open items at hand-off
 ----------------------
 
-- Clock-pin slew at the typical corner is 93 ps against 60 ps on 21 pins of
-  one leaf net (signoff/pending).
-- core_clk skew 121.5 ps and insertion delay 402.2 ps at the slow corner,
-  against 80 and 350 ps.
+- core_clk skew 93.7 ps and insertion delay 370.6 ps at the slow corner,
+  against 80 and 350 ps (own clock report).
 - The clock trunk wiring count above is not zero.
 - The views have not been read into an SoC-level run.

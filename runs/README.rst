@@ -129,7 +129,27 @@ does not give yet.
      - 0 router violations; deck: 0 items
      - 19,017
      - r7.rst
+   * - r8
+     - 2681027 on r7's placement
+     - GDS and whole sign-off (FAIL: hold by 0.56 ps on one endpoint)
+     - +16.3
+     - 0
+     - -0.6
+     - 0
+     - 0 router violations; deck: 0 items
+     - 18,824
+     - r8.rst
+   * - r8eco
+     - ECO stage of 935bc32 on r8's routed database
+     - GDS and whole sign-off (PASS)
+     - +16.3
+     - 0
+     - +3.1
+     - 0
+     - 0 router violations; deck: 0 items
+     - 18,825
+     - r8.rst
 
-Slacks of r4, r6eco and r7 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Slacks of r4, r6eco, r7, r8 and r8eco are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of the
 latest whole sign-off in signoff.csv.

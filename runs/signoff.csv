@@ -2,16 +2,16 @@ name,figure,value
 mse,bench_hop_cycles,3169
 mse,bench_input_stall_cycles,0
 mse,bench_latency_cycles,57
-mse,cell_area_um2,19017.4
+mse,cell_area_um2,18825.2
 mse,core_area_um2,49036.4
 mse,die_area_um2,50291.6
 mse,excepted_endpoints,708
 mse,exceptions,14
-mse,hold_slack_ns,0.001223
+mse,hold_slack_ns,0.003137
 mse,max_delays_ns,0.8
 mse,period_ns,0.909
-mse,power_mw,88.8277
-mse,setup_slack_ns,0.019188
+mse,power_mw,88.8328
+mse,setup_slack_ns,0.016292
 mse,synth_cells,119206
 mse,timed_endpoints,85360
-mse,wire_length_um,638484
+mse,wire_length_um,633334

@@ -8,9 +8,9 @@ product of each antenna with a reference antenna, sums tones into 64 groups
 keeps a 36-packet history in six SRAMs and sends a 32-bin Doppler spectrum of
 every stream once per hop on a second AXI4-Stream in the fabric clock domain.
 
-![routed layout](runs/r7/layout.png)
+![routed layout](runs/r8/layout.png)
 
-The routed block of run r7, without filler and tap cells: six history banks in
+The routed block of run r8eco, without filler and tap cells: six history banks in
 three facing pairs along the north edge, the background SRAM on the west side,
 logic below.
 
@@ -18,62 +18,62 @@ logic below.
 
 The design is **not signed off**. The RTL is frozen at commit 10d7708, and the
 outline with it: core 288.738 x 169.830 um, die 292.410 x 171.990 um
-(die_area_um2 50,291.6). Run r7, built by `make` from synthesis to GDS, ended
-its whole sign-off in SIGNOFF OPEN: 27 checks passed and one, clocks, is open
-on the clock-pin slew at the typical corner (21 pins of one leaf net). That
-miss stands in signoff/pending with its figure, and so do the own checks'
-misses (trunk wiring below M6, clock skew and insertion delay) under keys
-without a colon. runs/r7.rst has the record.
+(die_area_um2 50,291.6). Run r8eco, built by `make` from r7's placement with
+the clock tree repair and the ECO stage of runs/r8.rst, ended its whole
+sign-off in SIGNOFF PASS: 28 checks passed, none open. Two of the project's
+own checks still miss their targets: clock trunk wiring below M6 (yield rules)
+and core_clk skew and insertion delay (clock report). Both stand in
+signoff/pending with their figures under keys without a colon, so the design
+is not yet signed off.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +19.2 ps | r7, sign-off |
-| fabric clock, setup | 1,333 ps | met | r7, sign-off |
-| hold, both modes | 0 at every corner | met, +1.2 ps at the fast corner | r7, sign-off |
-| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 35.5 ps | r7, sign-off |
-| clock-pin slew | 60 ps at the typical corner | 93.0 ps on 21 of 20,753 pins | r7, sign-off |
-| hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | r7, sign-off |
-| latency (bench_latency_cycles) | at most 60 cycles | 57 | r7, sign-off |
-| input stall (bench_input_stall_cycles) | 0 | 0 | r7, sign-off |
-| SLVT share | at most 35% of cells | 24.9% | r7, clock report |
+| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +16.3 ps | r8eco, sign-off |
+| fabric clock, setup | 1,333 ps | met | r8eco, sign-off |
+| hold, both modes | 0 at every corner | met, +3.1 ps at the fast corner | r8eco, sign-off |
+| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 39.9 ps | r8eco, sign-off |
+| clock-pin slew | 60 ps at the typical corner | met, 48.5 ps worst | r8eco, sign-off |
+| hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | r8eco, sign-off |
+| latency (bench_latency_cycles) | at most 60 cycles | 57 | r8eco, sign-off |
+| input stall (bench_input_stall_cycles) | 0 | 0 | r8eco, sign-off |
+| SLVT share | at most 35% of cells | 25.4% | r8eco, clock report |
 | outline | 1.7:1, long side south, 52% starting utilization | 1.700:1, 52.00% | r2, floorplan check |
-| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | 121.5 ps, 402.2 ps | r7, clock report |
-| IR drop | 2.5% per rail | 0.79% (5.6 mV) | r7, sign-off |
-| DRC, LVS, routing | clean | clean (deck on two draws of 108 of 540 windows) | r7, sign-off |
-| slew and capacitance | Liberty's limits | met | r7, sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 842 wires (489.4 um) | r7, yield rules |
-| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | r7, scan shift |
+| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | 93.7 ps, 370.6 ps (miss) | r8eco, clock report |
+| IR drop | 2.5% per rail | 0.79% (5.5 mV) | r8eco, sign-off |
+| DRC, LVS, routing | clean | clean (deck on 108 of 540 windows) | r8eco, sign-off |
+| slew and capacitance | Liberty's limits | met | r8eco, sign-off |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 916 wires (548.5 um, miss) | r8eco, yield rules |
+| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | r8eco, scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | RTL of 10d7708 |
-| equivalence, RTL match, crossings | proved | passed (95 of 63,974 RTL compare points on random cycles) | r7, sign-off |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | r7, sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | r7, sign-off |
-| instances | about 51,000 (plan estimate) | 129,773 placed, 119,206 at synthesis | r7, sign-off |
-| power on the workload | none set | 88.8 mW | r7, sign-off |
+| equivalence, RTL match, crossings | proved | passed (100 of 21,170 register next states against the RTL rest on 64 random runs of 20,000 cycles) | r8eco, sign-off |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | r8eco, sign-off |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | r8eco, sign-off |
+| instances | about 51,000 (plan estimate) | 127,085 placed, 119,206 at synthesis | r8eco, sign-off |
+| power on the workload | none set | 88.8 mW | r8eco, sign-off |
 
-Sign-off figures come from `signoff run signoff/mse.toml -D run=r7` on the
-layout that `make` built (runs/r7.rst names the flow's commits);
+Sign-off figures come from `signoff run signoff/mse.toml -D run=r8eco` on the
+layout that `make` built (runs/r8.rst names the flow's commits);
 runs/signoff.csv keeps them. The own checks' figures are from `make checks` on
-r7's final database.
+r8eco's final database.
 
 ## Open items
 
-- Clock-pin slew at the typical corner: one leaf net of the register tree
-  (30 registers over 69 x 24 um) is wider than the tree builder's cluster
-  diameter. Such leaves need a second leaf buffer after the tree.
-- Clock skew and insertion delay over target.
-- Yield rule: the detailed router leaves trunk clock nets on M2 to M5 up to
-  10 um from their pins, although the global router keeps them on M6 and M7.
-- The ECO stage (`make eco`) repairs hold on extracted parasitics and routes
-  again; its route broke rules near the cell pins on r7, so it is not part of
-  the chain to the GDS. r7 needed no ECO.
-- The DRC deck ran on two draws of 108 of the die's 540 windows; windows in
-  neither draw were not checked.
+- core_clk skew (93.7 ps) and insertion delay (370.6 ps) over their targets
+  of 80 and 350 ps. The latest sinks are gated registers of the first lane's
+  stage 3 and two register-tree leaves at the north-east bank, the earliest
+  are gated registers elsewhere, so the spread lies across the whole tree.
+- Yield rule: the detailed router leaves trunk clock nets on M2 to M5 near
+  their pins and makes short M5 jogs between M6 tracks, although the global
+  router keeps them on M6 and M7. No per-net layer floor is available in the
+  detailed router.
+- The DRC deck ran on 108 of the die's 540 windows; the others were not
+  checked on r8eco.
 - The design is 2.5 times the plan's instance estimate (runs/synth_lanes.rst).
-- The hand-off views were written for r7 (build/r7/views: GDS, abstract LEF,
-  slow and fast timing models, netlist, SPEF, SDC), one corner a session, and
-  have not been checked at an SoC level.
+- The hand-off views were written for r8eco (build/r8eco/views: GDS, abstract
+  LEF, slow and fast timing models, netlist, SPEF, SDC), one corner a session,
+  and have not been checked at an SoC level.
 
 ## Using it
 
@@ -91,6 +91,8 @@ constraints that match nothing, illegal macros, unconnected supplies),
 clone with an empty HOME (commit 097f725).
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
+`make route` ends with the ECO stage (flow/eco.tcl), which repairs hold and
+slew on extracted parasitics and routes again only the nets that it touched.
 `make signoff` runs the whole sign-off on that run and the own checks
 (`make checks`: yield rules, scan shift, four-state reset, clock report), and
 `make views` writes the hand-off views (GDS, abstract LEF, a timing model per
