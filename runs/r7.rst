@@ -106,6 +106,8 @@ rules near the cell pins that the route stage's had not::
 So make no longer runs the ECO stage on the way to the GDS (``make eco``
 runs it on request), and r7 is the route stage's database, which needed no
 repair at sign-off.
+The cause, the ECO's own extraction rewriting the routed wires, was found
+afterwards; runs/r8.rst has it and the fixed stage.
 
 GDS
 ---
