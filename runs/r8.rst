@@ -203,5 +203,9 @@ M6 only. The detailed router has no per-net layer floor, and these jogs stay.
 Open
 ----
 
-- core_clk skew and insertion delay, as above.
+- core_clk skew and insertion delay, as above. A trial from r8's placement
+  with -balance_levels added to the tree builder's arguments (x9, clock tree
+  stage only, not kept) gave exactly r8's tree figures at the clock tree
+  stage (latency 294.4 to 442.2 ps in the flow's estimate), so that option
+  does not reach the separate trees of the clock gates.
 - Trunk wiring below M6, as above.
