@@ -87,8 +87,9 @@ It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`
 the flow through placement with its own checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies),
 `signoff run --early` on the placed database and the floorplan check
-(scripts/floorplan_check.tcl). It took 34 minutes on this machine in a fresh
-clone with an empty HOME (commit 097f725).
+(scripts/floorplan_check.tcl). It took 39 minutes on this machine in a fresh
+clone with an empty HOME (commit a1a5b14), beside a clock tree trial on four
+threads.
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
 `make route` ends with the ECO stage (flow/eco.tcl), which repairs hold and
