@@ -82,3 +82,10 @@ max = 60
 [[goal]]
 figure = "bench_input_stall_cycles"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 292.410 x 171.990 um, 1.7:1 with the long side south, 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 50291.0
+max = 50292.0
