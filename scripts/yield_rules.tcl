@@ -45,11 +45,14 @@ proc wire_shapes {wire} {
         }
         set x [expr {[$shape xMin] - [[$via getBBox] xMin]}]
         set y [expr {[$shape yMin] - [[$via getBBox] yMin]}]
+        set bottom [[$via getBottomLayer] getName]
+        set top [[$via getTopLayer] getName]
         foreach box [$via getBoxes] {
           set layer [$box getTechLayer]
           if {[$layer getType] eq "ROUTING"} {
+            set side [expr {[$layer getName] eq $bottom ? "up" : "down"}]
             lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
+              [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via $side]
           }
         }
       } else {
@@ -281,9 +284,41 @@ while {[llength $pending] > 0} {
 set mixed_count [llength [lsearch -all [dict values $mixed] 1]]
 puts "info clock tree: [llength $trunks] trunk nets ($mixed_count of them also clock registers or SRAMs), $leaves leaf nets"
 
-# Wiring below M6 within 1 um of one of the net's own pins is pin access, anything else is trunk wiring.
-set stub [expr {round(1.0 * $dbu)}]
+# PIN ACCESS
+source [file join [file dirname [info script]] pin_access.tcl]
+lassign [pin_access_reach $tech] access_x access_y
+puts [format "info pin access: the pin's box grown by %.3f um in x and %.3f um in y" [um $access_x] [um $access_y]]
 set low_layers {M1 M2 M3 M4 M5}
+
+# CAUSES
+# A wire on M5 whose only vias go up to M6 is a step between M6 tracks. A wire with a via from below and one
+# going up continues a via stack from a pin. Anything else is a run on the layer, near a pin or away from one.
+proc wire_cause {wire shapes reach} {
+  lassign $wire layer x_min y_min x_max y_max
+  set up 0
+  set down 0
+  foreach shape $shapes {
+    lassign $shape via_layer via_x_min via_y_min via_x_max via_y_max type side
+    if {$type ne "via" || $via_layer ne $layer} {
+      continue
+    }
+    if {$via_x_max >= $x_min && $via_x_min <= $x_max && $via_y_max >= $y_min && $via_y_min <= $y_max} {
+      incr $side
+    }
+  }
+  if {$layer eq "M5" && $down == 0 && $up >= 2} {
+    return "M5 step between M6 tracks"
+  }
+  if {$reach > 10 * $::dbu} {
+    return "run more than 10 um from a pin"
+  }
+  if {$down > 0 && $up > 0} {
+    return "landing jog of a pin's via stack"
+  }
+  return "run within 10 um of a pin"
+}
+set cause_counts {}
+set cause_lengths {}
 set trunk_shapes 0
 set trunk_length 0
 set mixed_shapes 0
@@ -298,15 +333,16 @@ foreach net $trunks {
   set pins {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend pins [list [expr {[$box xMin] - $stub}] [expr {[$box yMin] - $stub}] \
-      [expr {[$box xMax] + $stub}] [expr {[$box yMax] + $stub}]]
+    lappend pins [list [expr {[$box xMin] - $access_x}] [expr {[$box yMin] - $access_y}] \
+      [expr {[$box xMax] + $access_x}] [expr {[$box yMax] + $access_y}]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend pins [list [expr {[$box xMin] - $stub}] [expr {[$box yMin] - $stub}] \
-      [expr {[$box xMax] + $stub}] [expr {[$box yMax] + $stub}]]
+    lappend pins [list [expr {[$box xMin] - $access_x}] [expr {[$box yMin] - $access_y}] \
+      [expr {[$box xMax] + $access_x}] [expr {[$box yMax] + $access_y}]]
   }
-  foreach shape [wire_shapes [$net getWire]] {
+  set shapes [wire_shapes [$net getWire]]
+  foreach shape $shapes {
     lassign $shape layer x_min y_min x_max y_max type
     if {$layer ni $low_layers || $type ne "wire"} {
       continue
@@ -324,13 +360,19 @@ foreach net $trunks {
       set reach ""
       foreach pin $pins {
         lassign $pin pin_x_min pin_y_min pin_x_max pin_y_max
-        set beyond [expr {max(0, $pin_x_min + $stub - $x_min, $x_max - $pin_x_max + $stub,
-                                 $pin_y_min + $stub - $y_min, $y_max - $pin_y_max + $stub)}]
+        set beyond [expr {max(0, $pin_x_min + $access_x - $x_min, $x_max - $pin_x_max + $access_x,
+                                 $pin_y_min + $access_y - $y_min, $y_max - $pin_y_max + $access_y)}]
         if {$reach eq "" || $beyond < $reach} {
           set reach $beyond
         }
       }
       dict incr reach_counts [expr {min(10, int(ceil(double($reach) / $dbu)))}]
+      set cause [wire_cause $shape $shapes $reach]
+      dict incr cause_counts $cause
+      if {![dict exists $cause_lengths $cause]} {
+        dict set cause_lengths $cause 0
+      }
+      dict set cause_lengths $cause [expr {[dict get $cause_lengths $cause] + max($x_max - $x_min, $y_max - $y_min)}]
       incr trunk_shapes
       incr mixed_shapes [dict get $mixed $net]
       set trunk_length [expr {$trunk_length + max($x_max - $x_min, $y_max - $y_min)}]
@@ -345,6 +387,10 @@ foreach example $trunk_examples {
   puts "info trunk wiring below M6: $example"
 }
 puts "info trunk wires below M6 on nets that also clock registers or SRAMs: $mixed_shapes of $trunk_shapes"
+foreach cause [lsort [dict keys $cause_counts]] {
+  puts [format "info trunk wires below M6 by cause: %s %d (%.1f um)" $cause [dict get $cause_counts $cause] \
+    [um [dict get $cause_lengths $cause]]]
+}
 foreach reach [lsort -integer [dict keys $reach_counts]] {
   puts "info trunk wires below M6 reaching up to $reach um (10: 10 or more) beyond a pin of the net: [dict get $reach_counts $reach]"
 }
@@ -356,7 +402,7 @@ if {!$trunks_judged} {
 } else {
   judge "clock trunk wiring below M6" [expr {$trunk_shapes == 0}] \
     [format "%d wires, %.3f um, on %d trunk nets" $trunk_shapes [um $trunk_length] [llength $trunks]] \
-    "0 outside 1 um of a pin"
+    "0 outside pin access"
   if {$trunk_shapes > 0} {
     lappend figures [format "%d trunk wires below M6 (%.1f um)" $trunk_shapes [um $trunk_length]]
   }
