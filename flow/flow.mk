@@ -77,6 +77,26 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route_
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 
+# CLOCK TRUNK TRIALS
+# Routes the trunk nets of a global-routed database alone, with the changes that TRUNK_TRIAL lists (see
+# flow/trunk_trial.tcl), and counts their wiring below M6 with the yield-rules script
+# (make trunk-trial FLOW_RUN=r10 TRUNK_TRIAL="pads windows").
+TRUNK_TRIAL       ?=
+TRUNK_TRIAL_ODB   ?= $(FLOW_RESULTS)/5_1_grt.odb
+TRUNK_TRIAL_NAME   = trunk-trial-$(subst $(eval) ,-,$(or $(strip $(TRUNK_TRIAL)),reference))
+TRUNK_TRIAL_OUT   ?= $(FLOW_WORK)/$(TRUNK_TRIAL_NAME)
+TRUNK_TRIAL_CORES ?= 4
+
+.PHONY: trunk-trial
+trunk-trial:
+	$(ORFS) NUM_CORES=$(TRUNK_TRIAL_CORES) LOG_DIR=$(TRUNK_TRIAL_OUT)/logs run RUN_SCRIPT=$(FLOW_DIR)/trunk_trial.tcl \
+	  RUN_LOG_NAME_STEM=trunk_trial TRUNK_TRIAL='$(TRUNK_TRIAL)' TRUNK_TRIAL_ODB=$(abspath $(TRUNK_TRIAL_ODB)) \
+	  TRUNK_TRIAL_OUT=$(TRUNK_TRIAL_OUT)
+	-$(ORFS) NUM_CORES=$(TRUNK_TRIAL_CORES) LOG_DIR=$(TRUNK_TRIAL_OUT)/logs run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/scripts/yield_rules.tcl RUN_LOG_NAME_STEM=yield_rules \
+	  YIELD_RULES_ODB=$(TRUNK_TRIAL_OUT)/trunks.odb
+	grep -E 'trunk|pin access' $(TRUNK_TRIAL_OUT)/logs/yield_rules.log
+
 # Filler cells go in after detailed routing, as the stock flow has it. The ECO then mends on extracted
 # parasitics what the estimate at global route left (hold misses of a picosecond or so, slews, port buffers)
 # and routes only the nets that it touched. It keeps the route stage's database as 5_route_pre_eco.odb.
@@ -95,12 +115,58 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/layer_rc.tc
 	$(ORFS) do-gds
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC, in build/NAME/views.
-VIEWS_DIR = $(FLOW_WORK)/views
+# GDS, abstract LEF, a timing model and a hand-off SDC for each corner, netlist, SPEF and SDC, in build/NAME/views,
+# with status.txt, which gives the sign-off verdict and the yield-rule counts of the same database. The view
+# check then runs on them, and the target fails when a source of status.txt is missing or the check misses.
+# The sources and the folders can be pointed elsewhere (make views FLOW_RUN=r11 VIEWS_DIR=build/r11-views).
+VIEWS_DIR            ?= $(FLOW_WORK)/views
+VIEWS_CHECK_DIR      ?= $(VIEWS_DIR)/check
+VIEWS_YIELD_LOG      ?= $(PROJECT_DIR)/build/checks-$(FLOW_RUN)/logs/yield_rules.log
+VIEWS_SIGNOFF_REPORT ?= $(PROJECT_DIR)/build/signoff-$(FLOW_RUN)/report.json
+VIEWS_THREADS        ?= 3
+# The check reads this abstract in place of the one in VIEWS_DIR (the damaged views of views-bad).
+VIEWS_CHECK_LEF      ?=
+
+VIEWS_ORFS  = $(ORFS) NUM_CORES=$(VIEWS_THREADS)
+VIEWS_CHECK = $(VIEWS_ORFS) LOG_DIR=$(abspath $(VIEWS_CHECK_DIR)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	VIEWS_CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) VIEWS_CHECK_LEF=$(if $(VIEWS_CHECK_LEF),$(abspath $(VIEWS_CHECK_LEF))) \
+	run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views_check.tcl
+
+.PHONY: views-check
 
 views: $(FLOW_RESULTS)/6_final.gds $(PROJECT_DIR)/scripts/views.tcl
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEWS_DIR=$(VIEWS_DIR)
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEWS_DIR=$(VIEWS_DIR)
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	$(VIEWS_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	python3 $(PROJECT_DIR)/scripts/views_status.py --database $(FLOW_RESULTS)/6_final.odb \
+	  --gds $(FLOW_RESULTS)/6_final.gds --yield-log $(VIEWS_YIELD_LOG) --signoff-report $(VIEWS_SIGNOFF_REPORT) \
+	  --out $(VIEWS_DIR)/status.txt
+	$(MAKE) --no-print-directory views-check
+
+# VIEW CHECK
+# Every step runs, so that one miss does not hide the next, and the verdict comes from the steps' own last lines.
+# A subset can be named (make views-check VIEWS_CHECK_STEPS=layout).
+VIEWS_CHECK_STEPS ?= layout route block_slow timing_slow block_fast timing_fast
+
+views-check:
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	@for step in $(VIEWS_CHECK_STEPS); do \
+	  case $$step in \
+	    block_*|timing_*) kind=$${step%_*}; corner=$${step#*_} ;; \
+	    *) kind=$$step; corner= ;; \
+	  esac; \
+	  $(VIEWS_CHECK) RUN_LOG_NAME_STEM=$$step VIEWS_CHECK_STEP=$$kind VIEWS_CORNER=$$corner || true; \
+	done
+	@failed=0; \
+	for step in $(VIEWS_CHECK_STEPS); do \
+	  log=$(VIEWS_CHECK_DIR)/$$step.log; \
+	  grep -h '^MISS' $$log 2>/dev/null; \
+	  grep -q '^VIEWS CHECK .*: all items pass' $$log 2>/dev/null || { echo "views check: step $$step did not pass"; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "VIEWS CHECK: $$failed steps missed (logs in $(VIEWS_CHECK_DIR))"; exit 1; fi; \
+	echo "VIEWS CHECK: all steps pass (logs in $(VIEWS_CHECK_DIR))"
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -85,15 +85,30 @@ proc on_reserved_track {layer_name low high} {
   return 0
 }
 
-# The M6 track nearest to a height whose 32 nm wire stays clear of the reserved tracks' keep-outs.
+# The M6 track nearest to a height whose 32 nm wire stays clear of the reserved tracks' keep-outs. With
+# MSE_SUPPLY_M6_TRACKS = beside_reserved, only the two tracks beside each reserved track take supply pads, so
+# six tracks in eight carry no supply shape anywhere and a clock trunk on one of them never has to step round a
+# column. The stack's M5 landing then reaches up to three M6 pitches.
+set ::supply_m6_tracks [expr {[info exists ::env(MSE_SUPPLY_M6_TRACKS)] ? $::env(MSE_SUPPLY_M6_TRACKS) : "nearest"}]
+if {$::supply_m6_tracks ni {nearest beside_reserved}} {
+  utl::error FLW 928 "MSE_SUPPLY_M6_TRACKS must be nearest or beside_reserved, not $::supply_m6_tracks."
+}
 proc m6_track {value} {
   lassign $::track(M6) origin pitch
   set half [um 0.016]
   set base [nearest_track M6 $value]
-  foreach step {0 1 -1 2 -2} {
+  foreach step {0 1 -1 2 -2 3 -3 4 -4} {
     set y [expr {$base + $step * $pitch}]
-    if {![on_reserved_track M6 [expr {$y - $half}] [expr {$y + $half}]]} {
+    if {[on_reserved_track M6 [expr {$y - $half}] [expr {$y + $half}]]} {
+      continue
+    }
+    if {$::supply_m6_tracks eq "nearest"} {
       return $y
+    }
+    foreach side [list [expr {$y - $pitch}] [expr {$y + $pitch}]] {
+      if {[on_reserved_track M6 [expr {$side - $half}] [expr {$side + $half}]]} {
+        return $y
+      }
     }
   }
   utl::error FLW 924 "No free M6 track near [expr {double($value) / $::dbu}] um."
