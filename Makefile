@@ -14,7 +14,21 @@ include flow/checks.mk
 all: final
 
 # CHECKS RUN ON EVERY LANDING
-test: bench place early floorplan-check
+# The bench, coverage and mutants need no layout, so they run beside synthesis and placement: 6 sign-off jobs
+# and the flow's 8 threads stay within the machine's 15 cores. Each side writes its own log, and the target
+# fails if either side does.
+TEST_BENCH_JOBS := 6
+
+test:
+	@mkdir -p build
+	@echo "test: bench, coverage and mutants beside the flow to placement (logs build/test-bench.log, build/test-flow.log)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory bench SIGNOFF_JOBS=$(TEST_BENCH_JOBS) > build/test-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory -j1 place early floorplan-check > build/test-flow.log 2>&1; flow_status=$$?; \
+	wait $$bench; bench_status=$$?; \
+	tail -n 40 build/test-bench.log; tail -n 60 build/test-flow.log; \
+	echo "test: bench side exit $$bench_status, flow side exit $$flow_status, $$(( $$(date +%s) - start )) s"; \
+	[ $$bench_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
@@ -38,3 +52,38 @@ IMAGE_PNG ?= build/layout-$(FLOW_RUN).png
 image:
 	ODB=$(IMAGE_ODB) PNG=$(IMAGE_PNG) QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash scripts/layout_image.tcl
+
+# Cells of the final database coloured by unit, for the README (listed by scripts/unit_image.tcl, drawn by
+# scripts/unit_image.py with the klayout module)
+.PHONY: unit-image integration-figures
+
+PYTHON_EXE     ?= python3
+UNIT_IMAGE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+UNIT_IMAGE_DIR ?= build/unit-image-$(FLOW_RUN)
+
+unit-image:
+	mkdir -p $(UNIT_IMAGE_DIR)
+	UNIT_IMAGE_ODB=$(UNIT_IMAGE_ODB) UNIT_IMAGE_BOXES=$(UNIT_IMAGE_DIR)/boxes-$(FLOW_RUN).txt \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/unit_image.tcl
+	$(PYTHON_EXE) scripts/unit_image.py $(UNIT_IMAGE_DIR)/boxes-$(FLOW_RUN).txt \
+	  $(UNIT_IMAGE_DIR)/units-$(FLOW_RUN).png --run $(FLOW_RUN)
+
+# INTEGRATION FIGURES
+# The figures of the integration notes, from a run's final database, SPEF and SDC. Each corner is timed in a
+# session of its own and the two reports are joined (make integration-figures FLOW_RUN=r10).
+FIGURES_DIR  ?= build/integration-$(FLOW_RUN)
+FIGURES_FILE  = $(FIGURES_DIR)/integration_figures_$(FLOW_RUN).txt
+FIGURES_ORFS  = $(ORFS) NUM_CORES=2 LOG_DIR=$(abspath $(FIGURES_DIR))/logs \
+	FIGURES_RUN=$(FLOW_RUN) FIGURES_RESULTS=$(FLOW_RESULTS)
+
+# The flow's run target makes the run's folders, so a missing run is caught before it.
+integration-figures:
+	@test -r $(FLOW_RESULTS)/6_final.odb || { echo "integration figures: no $(FLOW_RESULTS)/6_final.odb" >&2; exit 1; }
+	mkdir -p $(FIGURES_DIR)
+	rm -f $(FIGURES_FILE) $(FIGURES_DIR)/slow.txt $(FIGURES_DIR)/fast.txt
+	$(FIGURES_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/integration_figures.tcl RUN_LOG_NAME_STEM=figures_slow \
+	  FIGURES_CORNER=slow FIGURES_OUT=$(abspath $(FIGURES_DIR))/slow.txt
+	$(FIGURES_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/integration_figures.tcl RUN_LOG_NAME_STEM=figures_fast \
+	  FIGURES_CORNER=fast FIGURES_OUT=$(abspath $(FIGURES_DIR))/fast.txt
+	cat $(FIGURES_DIR)/slow.txt $(FIGURES_DIR)/fast.txt > $(FIGURES_FILE)
+	@echo "integration figures: $(FIGURES_FILE)"

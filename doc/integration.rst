@@ -2,8 +2,17 @@ Integration notes
 =================
 
 ``mse`` is one flat hardened block, 292.410 x 171.990 um (die), with its seven
-SRAMs inside. These notes are for the SoC floorplan and timing owners. Figures
-are from run r10 (runs/r9.rst) unless a row says otherwise.
+SRAMs inside. These notes are for the SoC floorplan and timing owners.
+
+Every figure in these notes is of run r10, the latest signed-off layout
+(run record "r9 and r10: clock balance before global routing, late leaves in
+the ECO"), unless a row names another source. The figures will be replaced
+with those of run r11, the clean rebuild, once its sign-off is done. Figures
+marked "script" come from ``make integration-figures FLOW_RUN=r10``
+(scripts/integration_figures.tcl), which reads the run's final database, SPEF
+and SDC, times one corner per OpenROAD session and writes
+build/integration-r10/integration_figures_r10.txt. It takes about four
+minutes on two threads.
 
 Views
 -----
@@ -53,33 +62,19 @@ Pins
        scan_out[15:0]
    * - whole area
      - M9
-     - VDD and VSS straps
+     - VDD and VSS straps (see Power)
 
 Clocks and port budgets
 -----------------------
 
-core_clk runs at 909 ps and fabric_clk at 1,333 ps; the two are asynchronous.
-The port budgets count from the mean clock arrival at the block's port
-registers, so the top must deliver each clock to the block's pin that much
-earlier than to its own registers on the same interface.
+core_clk runs at 909 ps and fabric_clk at 1,333 ps. The two are asynchronous.
+The port budgets count from the clock arrival at the block's port registers,
+so the top must deliver each clock to the block's pin that much earlier than
+to its own registers on the same interface. The run's SDC gives each budget
+relative to the clock pin of one reference register, which the constraints
+pick at the mean clock arrival (at_mean_arrival in constraints/mse_func.sdc).
 
-.. list-table:: Mean clock arrival at the port registers, from the clock pin (r10, sign-off)
-   :header-rows: 1
-
-   * - clock
-     - slow
-     - typical
-     - fast
-   * - core_clk
-     - 319 ps
-     - 247 ps
-     - 209 ps
-   * - fabric_clk
-     - 214 ps
-     - 169 ps
-     - 144 ps
-
-.. list-table:: Port budgets (external delay, relative to the mean arrival)
+.. list-table:: Port budgets (external delay, relative to the reference register's clock arrival)
    :header-rows: 1
 
    * - ports
@@ -104,32 +99,224 @@ earlier than to its own registers on the same interface.
      - none
      - synchronized inside; at most 800 ps to the first stage
 
-Port-register skew is 29.3 ps at the slow corner against 45.5 ps allowed.
-Inputs are timed with a BUFx4 driver and outputs with a 10 fF load.
+Inputs are timed with a BUFx4 driver and outputs with a 10 fF load. A port
+register captures from an input port or launches to an output port on a timed
+path. The arrivals below count from the block's clock pin, with the driver
+model on the clock port included. The earliest is the early (hold) arrival and the latest
+the late (setup) arrival, both with the 5% derates.
 
-The 172 clock gates are ICGx1_ASAP7_75t_R in the RTL; the flow gives them the
+.. list-table:: Clock arrival at the port registers (r10, script)
+   :header-rows: 1
+
+   * - clock
+     - port registers
+     - corner
+     - earliest
+     - latest
+     - reference register
+   * - core_clk
+     - 252
+     - slow
+     - 271.2 ps
+     - 328.7 ps
+     - 328.5 ps
+   * - core_clk
+     - 252
+     - fast
+     - 175.6 ps
+     - 213.7 ps
+     - 213.6 ps
+   * - fabric_clk
+     - 158
+     - slow
+     - 189.5 ps
+     - 229.4 ps
+     - 231.7 ps
+   * - fabric_clk
+     - 158
+     - fast
+     - 126.5 ps
+     - 154.6 ps
+     - 154.2 ps
+
+Sign-off reports the mean clock arrival at the port registers in its own
+terms (r10): core_clk 319 ps slow, 247 ps typical and 209 ps fast, fabric_clk
+214 ps, 169 ps and 144 ps. Port-register skew is 29.3 ps at the slow corner
+against 45.5 ps allowed (sign-off).
+
+The 172 clock gates are ICGx1_ASAP7_75t_R in the RTL. The flow gives them the
 SLVT cell of the same layout (ICGx1_ASAP7_75t_SL) before global routing, to
 bring the gated registers' clocks earlier, so the netlist in the views names
 the SLVT cell.
 
+CSI ready path
+--------------
+
+s_csi_tready depends combinationally on the offered beat's s_csi_tlast and
+s_csi_tuser, as the interface specification states. It does not depend on
+s_csi_tvalid, and the timer finds no path from s_csi_tvalid to s_csi_tready,
+constrained or not. The SoC's 320 ps before the block, the arc and its
+360 ps after the block must fit one 909 ps core cycle. The arc below is taken
+from pin to pin, so the driver into s_csi_tlast belongs to the 320 ps.
+
+.. list-table:: s_csi arc to s_csi_tready (r10, script)
+   :header-rows: 1
+
+   * - from
+     - corner
+     - arc, late
+     - arc, early
+     - margin in the cycle
+     - setup slack
+     - hold slack
+   * - s_csi_tlast
+     - slow
+     - 177.3 ps
+     - 144.9 ps
+     - 51.7 ps
+     - 24.8 ps
+     - 136.9 ps
+   * - s_csi_tuser
+     - slow
+     - 178.0 ps
+     - 137.5 ps
+     - 51.0 ps
+     - 24.1 ps
+     - 129.5 ps
+   * - s_csi_tlast
+     - fast
+     - 95.3 ps
+     - 78.7 ps
+     - 133.7 ps
+     - 106.7 ps
+     - 70.7 ps
+   * - s_csi_tuser
+     - fast
+     - 96.8 ps
+     - 75.0 ps
+     - 132.2 ps
+     - 105.2 ps
+     - 67.1 ps
+
+The margin is 909 ps less 320 ps, the late arc and 360 ps. The setup slack is
+smaller because the timer also takes off the 27 ps setup uncertainty and
+applies the derates. At the slow corner the top can therefore exceed its
+320 ps and 360 ps by at most 24 ps together before the arc fails setup.
+
+Resets
+------
+
+Each reset pin is sampled by a three-stage synchronizer in its own domain, so
+the block sees both edges synchronously. The clocks must run during a reset. The minimum lengths are the specification's (motion engine plan,
+section Resets and clock domains).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - held low meanwhile
+   * - core_rst_n
+     - 8 core_clk cycles
+     - s_csi_tready
+   * - fabric_rst_n
+     - 8 fabric_clk cycles
+     - m_spec_tvalid
+
+After a core reset the block accepts and discards CSI beats up to and
+including the first beat with s_csi_tlast, because the modem does not share
+this reset.
+
 Power
 -----
 
-VDD and VSS come in on M9 straps 1.6 um wide that alternate every 3.072 um
-across the whole block (47 of each), every one a pin over the full height.
-Below them, M8 straps in VDD and VSS pairs every 12 um join the M9 straps, and
-single-column via stacks reach the M2 rails and the SRAMs' M4 pins. Below M8
-there are no supply straps, only the cell rails on M1 and M2 and the stacks. The static IR drop was 0.79% (5.6 mV) with the
-supplies ideal at every M9 pin shape; the top's own drop adds to it.
+VDD and VSS come in on M9 straps that run over the full height of the block,
+every one a pin. M8 straps join them across the core, and single-column via
+stacks reach the M1 and M2 cell rails and the SRAMs' M4 pins. Below M8 there
+are no supply straps, only the rails and the stacks. Positions are strap
+centres from the die origin.
+
+.. list-table:: Supply straps (r10, script)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - direction
+     - count
+     - width
+     - same-net pitch
+     - first, last
+   * - VDD
+     - M9
+     - vertical
+     - 47
+     - 1.600 um
+     - 6.144 um
+     - x = 5.936 um, 288.560 um
+   * - VSS
+     - M9
+     - vertical
+     - 47
+     - 1.600 um
+     - 6.144 um
+     - x = 2.864 um, 285.488 um
+   * - VDD
+     - M8
+     - horizontal
+     - 14
+     - 1.600 um
+     - 12.000 um
+     - y = 4.880 um, 160.880 um
+   * - VSS
+     - M8
+     - horizontal
+     - 14
+     - 1.600 um
+     - 12.000 um
+     - y = 8.080 um, 164.080 um
+   * - VDD, VSS
+     - M1, M2
+     - horizontal rails
+     - 315 each
+     - 0.018 um
+     - 0.540 um
+     - one rail per cell row edge
+
+Every M9 strap is a pin of its net: 47 VDD pin shapes (28 of 1.600 x
+169.879 um and 19 of 1.600 x 169.848 um) and 47 VSS pin shapes of 1.600 x
+169.879 um.
+
+Sign-off's static IR drop is 0.79% (5.56 mV) per rail, with the supplies ideal
+at every M9 pin shape and the SRAMs at 4 mW per history bank and 2.5 mW for
+the background SRAM. The requirement allows 2.5% per rail in all, and the
+drops of the block and of the SoC grid above it add. The SoC grid must
+therefore keep its own drop to the block's M9 pins within 1.71% per rail.
 
 Routing over the block
 ----------------------
 
 One M7 track in four and one M6 track in eight are kept free of every shape
-inside the block, for SoC routing across it: 1,142 M7 tracks and 335 M6
-tracks, each one wire width (32 nm) wide. The abstract LEF obstructs every
-other layer over the whole block, and M6 and M7 everywhere except on these
-tracks, so a top router can use them at the layer's own width.
+inside the block for SoC routing across it. Each is an obstruction of one wire
+width (0.032 um) from die edge to die edge in the database, on the layer's own
+track grid. The abstract LEF obstructs every other layer over the whole block,
+and M6 and M7 everywhere except on these tracks, so a top router can use them
+at the layer's own width.
+
+.. list-table:: Reserved tracks (r10, script)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - reserved
+     - centres
+   * - M7
+     - vertical
+     - 1,142 of 4,569 tracks
+     - x = 0.208 um + k x 0.256 um, k = 0 to 1,141
+   * - M6
+     - horizontal
+     - 335 of 2,687 tracks
+     - y = 0.464 um + k x 0.512 um, k = 0 to 334
 
 Yield rule counts
 -----------------
@@ -149,15 +336,39 @@ Yield rule counts
 Test
 ----
 
-Sixteen scan chains share scan_en. Chains 0 to 14 are in the core_clk domain
-(1,351 registers each, chain 14 1,345) and return their pattern inverted;
-chain 15 is in the fabric_clk domain (494 registers) and returns it as shifted
-in. Shift mode runs at 100 MHz on both clocks.
+Sixteen scan chains share scan_en, each within one clock domain. Shift mode
+runs at 100 MHz on both clocks. The chains were traced in the database from
+each scan_in through buffers, inverters and SI pins to its scan_out. Chains 0
+to 14 return their pattern inverted, because SDFH has only QN, and chain 15
+returns it as shifted in.
+
+.. list-table:: Scan chains (r10, script)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - registers each
+   * - 0 to 13
+     - core_clk
+     - 1,351
+   * - 14
+     - core_clk
+     - 1,345
+   * - 15
+     - fabric_clk
+     - 494
+
+The 16 chains hold 20,753 scan registers.
 
 Open items at hand-off
 ----------------------
 
 - core_clk insertion delay is 348.7 ps at the slow corner against 350 ps
-  (own clock report), 1.3 ps to spare; skew is 71.4 ps against 80 ps.
+  (own clock report), 1.3 ps to spare. Skew is 71.4 ps against 80 ps.
 - The clock trunk wiring count above is not zero.
+- The s_csi arc leaves 51 ps of the core cycle at the slow corner, and the
+  timer's setup slack on it is 24.1 ps.
+- The SoC grid's share of the IR-drop limit (1.71% per rail) has not been
+  checked at the top.
 - The views have not been read into an SoC-level run.
+- Every figure here is of r10 and has not yet been read on r11.

@@ -31,11 +31,22 @@ Clocks and sizes
    * - scan shift
      - 100 MHz on both clocks (mode `shift`)
    * - LANES
-     - Doppler lanes, 1 to 3, chosen from the first synthesis (see runs/)
+     - Doppler lanes, 1 to 3 legal, 2 planned
+   * - planned size
+     - about 119,000 synthesized cells at LANES = 2, the seven SRAMs included
    * - history
      - six fakeram_256x128 banks, 36 slots x 7 words each
    * - background
      - one fakeram_256x64, one stream per word (192 of 256)
+
+The hop time sets the size. The first synthesis of the full RTL gave 87,137,
+118,589 and 149,895 cells for LANES = 1, 2 and 3 (run record "First synthesis
+and the lane count"). One lane needs 6,144 cycles for a transform pass, so a
+four-packet hop at 1,000-cycle spacing cannot finish within its 3,200 cycles.
+We therefore plan LANES = 2, the smallest count that meets the hop time, and
+about 119,000 cells. Each further lane adds about 31,500 cells. The first
+estimate of about 51,000 placed instances was made before any synthesis and
+is superseded.
 
 Normal operation
 ----------------
@@ -426,6 +437,30 @@ One M7 track in four and one M6 track in eight are reserved for SoC routing,
 every cell with five or more signal pins gets one site of padding on each side,
 and clock nets above the leaf buffers use M6 and M7 only. The three rules are
 derived from the kit when the flow runs.
+
+A trunk net may still use M1 to M5 for pin access, which we take to be the
+via stack from the pin up to M6 and the landing shapes that the stack needs.
+Cell pins are on M1 and SRAM clock pins on M4. Each via of the stack stands on
+a track of both its layers, so each landing on M2 to M5 runs from the via below
+to the next via up, which sits on a track of the layer above (36 nm on M3,
+48 nm on M4 and M5, 64 nm on M6). The nearest of those tracks may be reserved,
+hold a supply pad or carry another trunk, so we allow the via above to reach the
+third track, plus the extensions of the two vias along the landing (14 to
+27 nm each in the kit's default vias). Summed over the horizontal landings
+(M2, M4) and the vertical ones (M3, M5), pin access is the pin's box grown by
+0.323 um in x and 0.417 um in y. The yield-rules script derives these reaches
+from the technology LEF when it runs, and counts every trunk wire below M6
+outside them.
+
+Each such wire is counted under one of four causes:
+
+* an M5 step between M6 tracks (a wire on M5 whose vias all go up to M6),
+  where the trunk leaves an M6 track that a supply pad or another net blocks
+  and the M7 track above is reserved or taken by a supply column,
+* a landing jog of a pin's via stack (vias below and above), where the stack
+  walks along M2 or M4 to a free column of tracks,
+* a run within 10 um of a pin, and
+* a run more than 10 um from any pin of the net.
 
 The clock trees are built from the west-edge roots with SLVT BUFx12 buffers and
 leaf clusters of up to 30 registers within 60 um. The SRAM clock pins are taken

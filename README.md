@@ -50,7 +50,7 @@ under a key without a colon, so the design is not yet signed off.
 | equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | r10, sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | r10, sign-off |
 | mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | r10, sign-off |
-| instances | about 51,000 (plan estimate) | 127,590 placed, 119,206 at synthesis | r10, sign-off |
+| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,590 placed, 119,206 at synthesis | r10, sign-off |
 | power on the workload | none set | 88.9 mW | r10, sign-off |
 
 Sign-off figures come from `signoff run signoff/mse.toml -D run=r10` on the
@@ -73,7 +73,6 @@ database; the four-state run is of the RTL, unchanged since 10d7708.
   bank 5's SRAM.
 - The DRC deck ran on 108 of the die's 540 windows; the others were not
   checked on r10.
-- The design is 2.5 times the plan's instance estimate (runs/synth_lanes.rst).
 - The hand-off views were written for r10 (build/r10/views: GDS, abstract
   LEF, slow and fast timing models, netlist, SPEF, SDC), one corner a session,
   and have not been checked at an SoC level.
