@@ -170,3 +170,59 @@ checks-bad:
 	  exit 1; \
 	fi; \
 	echo "CHECKS BAD: all $$total damaged inputs caught"
+
+# DAMAGED VIEWS
+# The view check's layout steps run on copies of a run's abstract into which a script in tests/cases puts one
+# fault, and must fail on the item that the fault breaks (make views-bad FLOW_RUN=r10, after make views). They
+# also run on the abstract as written, where that item must not miss already. The target fails if a damaged
+# abstract passes or fails on some other item only.
+VIEWS_BAD_WORK ?= $(PROJECT_DIR)/build/views-bad
+
+.PHONY: views-bad
+
+# $(call views_expect_miss,case,check steps,pattern of the line that the fault must bring)
+define views_expect_miss
+	@echo "views-bad: $(1)"
+	tclsh $(BAD_CASES)/$(1).tcl $(VIEWS_DIR)/mse.lef $(VIEWS_BAD_WORK)/$(1).lef > $(VIEWS_BAD_WORK)/$(1)_damage.log 2>&1 \
+	  || { cat $(VIEWS_BAD_WORK)/$(1)_damage.log; exit 1; }
+	@grep '^$(1):' $(VIEWS_BAD_WORK)/$(1)_damage.log
+	@$(MAKE) --no-print-directory views-check VIEWS_CHECK_STEPS='$(2)' VIEWS_CHECK_LEF=$(VIEWS_BAD_WORK)/$(1).lef \
+	  VIEWS_CHECK_DIR=$(VIEWS_BAD_WORK)/$(1) > $(VIEWS_BAD_WORK)/$(1).log 2>&1; status=$$?; \
+	line=$$(grep -h -m 1 -E '$(3)' $(VIEWS_BAD_WORK)/$(1).log); \
+	good=$$(grep -h -m 1 -E '$(3)' $(VIEWS_BAD_WORK)/good.log); \
+	if [ -n "$$good" ]; then \
+	  echo "not caught  $(1): the abstract as written already gives '$$good'"; \
+	elif [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	  echo "caught      $(1): $$line"; \
+	else \
+	  echo "not caught  $(1): exit status $$status, no line matching '$(3)'"; \
+	fi | tee -a $(VIEWS_BAD_WORK)/verdicts.txt
+endef
+
+views-bad:
+	rm -rf $(VIEWS_BAD_WORK)
+	mkdir -p $(VIEWS_BAD_WORK)
+	@test -r $(VIEWS_DIR)/mse.lef || { echo "views-bad: no $(VIEWS_DIR)/mse.lef (make views first)"; exit 1; }
+
+# ABSTRACT AS WRITTEN
+	@$(MAKE) --no-print-directory views-check VIEWS_CHECK_STEPS='layout route' VIEWS_CHECK_DIR=$(VIEWS_BAD_WORK)/good \
+	  > $(VIEWS_BAD_WORK)/good.log 2>&1 || true
+	@for step in layout route; do \
+	  line=$$(grep -h -m 1 "^VIEWS CHECK $$step:" $(VIEWS_BAD_WORK)/good.log); \
+	  [ -n "$$line" ] || { echo "views-bad: the $$step step gave no verdict on the abstract as written"; exit 1; }; \
+	  echo "abstract as written: $$line"; \
+	done
+
+# DAMAGED ABSTRACTS
+	$(call views_expect_miss,lef_pin_off_edge,layout,^MISS pins on their edge and layer)
+	$(call views_expect_miss,lef_closed_track,layout,^MISS reserved M7 tracks open in the abstract)
+	$(call views_expect_miss,lef_narrow_tracks,layout route,^MISS cross_M[67]_[0-9] across the block)
+
+# VERDICT
+	@missed=$$(grep -c '^not caught' $(VIEWS_BAD_WORK)/verdicts.txt); \
+	total=$$(wc -l < $(VIEWS_BAD_WORK)/verdicts.txt); \
+	if [ $$missed -ne 0 ]; then \
+	  echo "VIEWS BAD: $$missed of $$total damaged abstracts not caught"; \
+	  exit 1; \
+	fi; \
+	echo "VIEWS BAD: all $$total damaged abstracts caught"
