@@ -61,9 +61,13 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 set pins_before {}
+set wired {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set pins_before [$net getName] [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set wired [$net getName] 1
+    }
   }
 }
 remove_fillers
@@ -156,25 +160,37 @@ utl::info FLW 981 "The ECO added, resized or moved [dict size $changed] cells."
 
 # NETS ROUTED AGAIN
 # A net loses its wires when it gained or lost a pin or one of its cells is new, moved or resized. The
-# other wires stay as the route stage drew them.
-set rerouted 0
+# other wires stay as the route stage drew them. The global router itself removes the wires of each net that
+# it routes again inside the incremental window, and the repairs make it do so before this point (on r10's
+# input the hold repair took the wires of all 26 such nets), so the log counts those nets apart.
+set removed 0
+set dropped 0
+set unwired 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
-  set pins [net_pins $net]
-  set dirty [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins}]
+  set name [$net getName]
+  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
     if {[dict exists $changed [[$iterm getInst] getName]]} {
       set dirty 1
     }
   }
-  if {$dirty} {
+  if {!$dirty} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    incr removed
+  } elseif {[dict exists $wired $name]} {
+    incr dropped
+  } else {
+    incr unwired
   }
 }
-utl::info FLW 982 "Removed the wires of $rerouted nets."
+utl::info FLW 982 "[expr {$removed + $dropped + $unwired}] nets are routed again: the ECO removed the wires of\
+  $removed, the global router those of $dropped, and $unwired had none (new or unrouted nets)."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
