@@ -97,16 +97,7 @@ foreach net [$block getNets] {
     continue
   }
   incr split
-  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-  set half [odb::dbNet_create $block [$net getName]_split]
-  $half setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $half
-  foreach i $second {
-    set iterm [lindex $loads $i]
-    $iterm disconnect
-    $iterm connect $half
-  }
+  lassign [split_net $driver $net [lmap i $second { lindex $loads $i }]] buffer half
   foreach inst [list $driver $buffer] seed [list [lindex $seeds 0] [lindex $seeds 1]] {
     lassign $seed x y
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
@@ -180,6 +171,17 @@ lassign [spread_of $arrivals] earliest latest
 utl::info FLW 1003 [format "core_clk on the first global route: %d sinks from %.1f to %.1f ps (spread %.1f ps)." \
   [llength $sinks] $earliest $latest [expr {$latest - $earliest}]]
 
+# INCREMENTAL GLOBAL ROUTE
+# A netlist change runs inside an incremental global-route window, so that the nets it touches are routed again
+# before the parasitics are estimated anew. Cell swaps outside such a window leave the parasitics estimator
+# inconsistent, which stops the stock repairs (EST-0104).
+proc route_changes {script} {
+  global_route -start_incremental
+  uplevel 1 $script
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_trial.rpt
+  estimate_parasitics -global_routing
+}
+
 # CLOCK GATES IN SLVT
 # Synthesis maps every clock gate to ICGx1_ASAP7_75t_R, and the flow may not resize clock gates. At the slow
 # corner its clock-to-output delay is 52 ps into 5.8 fF, where the SLVT cell of the same size and layout takes
@@ -194,14 +196,11 @@ foreach inst [$block getInsts] {
 set fast [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
 set slow [[ord::get_db] findMaster ICGx1_ASAP7_75t_R]
 if {[llength $gates] > 0 && $fast ne "NULL"} {
-  # Cell swaps outside an incremental global-route window leave the parasitics estimator inconsistent, which
-  # stops the stock repairs (EST-0104).
-  global_route -start_incremental
-  foreach inst $gates {
-    $inst swapMaster $fast
+  route_changes {
+    foreach inst $gates {
+      $inst swapMaster $fast
+    }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_trial.rpt
-  estimate_parasitics -global_routing
   set measured [sink_arrivals $sinks]
   lassign [spread_of $measured] low high
   if {$high - $low < $latest - $earliest - 1.0} {
@@ -211,12 +210,11 @@ if {[llength $gates] > 0 && $fast ne "NULL"} {
     set earliest $low
     set latest $high
   } else {
-    global_route -start_incremental
-    foreach inst $gates {
-      $inst swapMaster $slow
+    route_changes {
+      foreach inst $gates {
+        $inst swapMaster $slow
+      }
     }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_trial.rpt
-    estimate_parasitics -global_routing
     utl::info FLW 1004 [format "Clock gates kept in RVT: in SLVT the sinks read %.1f to %.1f ps." $low $high]
   }
 }
@@ -338,10 +336,9 @@ for {set trial 1} {$trial <= 16} {incr trial} {
   lassign [dict get $candidates $best] delay behind
   dict set tried $name 1
   dict unset candidates $best
-  global_route -start_incremental
-  set record [take_out $best]
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_trial.rpt
-  estimate_parasitics -global_routing
+  route_changes {
+    set record [take_out $best]
+  }
   set measured [sink_arrivals $sinks]
   lassign [spread_of $measured] low high
   set kept [expr {$high - $low < $latest - $earliest - 1.0 && $high <= $latest + 0.5}]
@@ -352,10 +349,9 @@ for {set trial 1} {$trial <= 16} {incr trial} {
     lappend removed $name
     set arrivals $measured
   } else {
-    global_route -start_incremental
-    set buffer [put_back $record]
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_balance_trial.rpt
-    estimate_parasitics -global_routing
+    route_changes {
+      put_back $record
+    }
   }
 }
 set arrivals [sink_arrivals $sinks]

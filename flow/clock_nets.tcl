@@ -55,3 +55,20 @@ proc two_means {points axis} {
   }
   return [list $sides $seeds]
 }
+
+# NET SPLIT
+# A copy of the driver, fed from the driver's own input net, takes the given loads onto a new clock net named
+# after the old one. Returns the copy and the new net.
+proc split_net {driver net loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set half [odb::dbNet_create $block [$net getName]_split]
+  $half setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $half
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $half
+  }
+  return [list $buffer $half]
+}

@@ -66,16 +66,7 @@ foreach net [$block getNets] {
     continue
   }
   set index [incr split]
-  set buffer [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-  set half [odb::dbNet_create $block [$net getName]_split]
-  $half setSigType CLOCK
-  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $half
-  foreach i $second {
-    set iterm [lindex $registers $i]
-    $iterm disconnect
-    $iterm connect $half
-  }
+  lassign [split_net $driver $net [lmap i $second { lindex $registers $i }]] buffer half
   lassign [lindex $seeds 1] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
