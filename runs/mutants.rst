@@ -28,20 +28,214 @@ the specification and each seen to fail on its mutant:
      - test=group_size checks the pace of spectra behind a 4,096-tone packet
 
 After the change the draw caught 27 of 30 and 18 of 20 (run mutants-r2). The
-three survivors below were left alone because, by reasoning on the RTL and not
-by proof, none of them changes an output that the specification defines:
+whole sign-off run signoff-r10 gave the same figures with the same five
+survivors, which were first left alone on reasoning. We have now settled
+each of them with a proof in SBY, and where the proof shows a difference we
+looked for a test that the specification supports.
 
-* history issued[1] loses its reset. The only effect is one stale hist_valid
-  pulse two cycles after a reset, which the lane ignores because its own
-  issued register is still clear.
-* avg_ram read_q is also set after writes. The captured word is used only by
-  the stage that belongs to a read three cycles earlier, and a read and a write
-  never share a cycle.
-* doppler_lane descriptor_count counts every cycle in lane 1. It only drives
-  busy, which delays the start of an armed pass that then waits on packet N
-  anyway.
+Survivors of signoff-r10
+------------------------
 
-Two control-logic survivors also change no specified output: packer1
-field_sat cleared at positions 1 to 3 (position 0 has already cleared it), and
-hop_scheduler load0 stuck (at most 4 cycles of extra wait, for which the
-specification sets no bound).
+Three survivors are equivalent at the smallest scope whose outputs do not
+differ. The other two only move the cycle at which a read or a pass starts,
+by a bounded amount that the specification leaves open. They stay
+survivors. Proof figures are from ``make mutant-proofs`` on the work tree of
+b30be55 (run proofs-r1, in build/mutant-proofs: summary.txt and one SBY
+folder per task). Bench figures for a mutant come from the bench built on
+signoff-r10's mutated design, which selects the mutant with
++signoff_mutant, and the probes from scratch copies of the bench in
+build/mutant-proofs/bench, which are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - before
+     - scope of the proof
+     - result of proofs-r1
+     - engine, time
+     - failing input of the proof
+   * - 3: lane 1 descriptor_count counts in every cycle
+     - reasoning
+     - doppler_lane
+     - not equivalent: busy differs at step 2 after a reset; every other
+       output of the lane is proved equal. Stays a survivor
+     - abc pdr, unbounded, 10 s; abc bmc3 for the trace
+     - mutant 26 of the draw, which the bench catches: fails at step 1
+   * - 8: history issued[1] loses its reset
+     - reasoning
+     - history and both Doppler lanes
+     - equivalent
+     - abc pdr, unbounded, 76 s
+     - a lane input register skipped: fails at step 2
+   * - 14: avg_ram read_q also set after a write
+     - reasoning
+     - background and the three history packers
+     - equivalent
+     - smtbmc z3, induction of depth 2, 13 s
+     - the read word never captured: fails at step 8
+   * - 104: hop_scheduler lane 0 c0_local loaded in every cycle
+     - reasoning
+     - hop_scheduler
+     - not equivalent: rd_en differs at step 71 after a reset. Stays a
+       survivor
+     - abc bmc3, 1,105 s
+     - (two unchanged copies pass, abc pdr, 144 s)
+   * - 105: packer1 field_sat[4] cleared at positions 1 to 3
+     - reasoning
+     - history_packer and the two banks it feeds
+     - equivalent under the group order of the entries
+     - abc pdr, unbounded, 124 s
+     - the order not assumed: fails at step 1
+
+From build/mutant-proofs/summary.txt::
+
+    ok   avg_ram_read_capture         equivalent     expected PASS got PASS       12.8 s  (0 12)
+    ok   history_issued_reset         equivalent     expected PASS got PASS       76.0 s  (0 77)
+    ok   lane_descriptor_count        lane_outputs   expected PASS got PASS       10.4 s  (0 10)
+    ok   packer_field_sat             equivalent     expected PASS got PASS      123.8 s  (0 124)
+    ok   packer_field_sat             unordered      expected FAIL got FAIL        4.0 s  (2 4)
+    ok   scheduler_c0_local           outputs        expected FAIL got FAIL     1105.0 s  (2 1103)
+
+How the proofs are built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every proof holds two copies of its scope, the design and the mutant,
+started from one free state. The mutant copy is written from rtl/ by
+tests/equivalence/run_proofs.py at run time: the change of the draw is
+applied as a text edit and the modules are renamed. Clock gates use the
+project's ICG model (tests/models) and become clock enables, scan_en is 0 as
+in functional mode, and a read past the end of an array gives zero in both
+copies.
+
+Submodules that the mutation cannot reach are replaced by boxes with free
+outputs. The two copies of a box share their outputs, and the proof asserts
+in every cycle that their inputs are equal, which is sound because every
+boxed output is a register. The SRAM macros are boxed the same way: the read
+word is shared, and the proof asserts that the copies agree on ce_in, on
+we_in and addr_in whenever ce_in is high, and on wd_in whenever both are
+high. One macro gives the same word for the same pin history, whatever the
+word is in a cycle without a read. The background's proof runs on z3
+because it holds the 61-bit group sums.
+
+Mutant 8
+~~~~~~~~
+
+The mutant keeps issued[1] through a reset. The history's own port does
+differ (task history_port): after a reset at step 0, hist_valid of lane 1 is
+high at step 2 in the mutant only. hist_valid goes only to the Doppler
+lanes, which take a sample only when their own issue pipe, cleared by the
+same reset, expects one. With both lanes in the scope every output is equal,
+for resets of any length, and the proof needs no assumption on the reset.
+
+Mutant 14
+~~~~~~~~~
+
+The mutant also captures the SRAM word in the cycle after a write. The
+background uses a read word only in the stage that issued the read three
+cycles earlier, and a read and a write never share a port cycle, so the
+extra capture is overwritten before it is used. The background's own entry
+port does differ while no entry is valid (task background_port: ent_data at
+step 12, after a write at step 10). The packers ignore it, because their
+word registers load only with a valid entry. The proof starts with a reset,
+the only defined start of the block (Woadwaxen-MSE motion engine, section
+Resets and clock domains). The invariants that make it inductive in two
+steps are proved with it: the copies agree in every register except the
+read word and what is computed from it, and those agree wherever they are
+used.
+
+Mutant 105
+~~~~~~~~~~
+
+Field 4's saturation bit is cleared at position 0 of every word already, and
+within a word the positions come in order, so clearing it again at positions
+1 to 3 changes nothing. The proof assumes what makes that true: after a
+reset the entries of a pair come with groups 0, 1, 2 ... 63, 0 in order,
+because every packet closes all 64 groups of all three pairs in group order
+(Woadwaxen-MSE motion engine, section Tone products and groups) and a core
+reset abandons the packet in progress. An entry in a reset cycle is left
+free, since the background can still hold one at the reset edge. The packer
+drives its word in every cycle, but a bank takes it only with push. The
+two banks of pair 1 are therefore in the scope. Without the order assumption the proof
+fails in two steps: field_sat[4] is set, an entry of group 33 (position 1)
+of a closing packet arrives without its word's position 0, and the
+write-through word for bank 3 differs in bit 124.
+
+Mutant 3
+~~~~~~~~
+
+In lane 1 the descriptor count runs freely and holds busy high in seven
+cycles of eight. Every other output of the lane is proved equal, and busy differs
+two cycles after a reset (task busy). busy is used only by the hop scheduler,
+which waits for both lanes to be free before it starts the pass of a hop
+whose closing packet has not begun. The mutant therefore delays that start
+by at most seven cycles. At the rated spacing the pass starts about 1,000
+cycles before packet N and then waits on packet N, so the delay never
+reaches an output. In all eleven bench runs every accepted CSI beat and
+every m_spec beat is at the same cycle as with the design, and the workload
+prints hop_cycles 3169, latency_cycles 57 and input_stall_cycles 0 either
+way.
+
+The mutant can also report lane 1 free while the original is busy (task
+busy_low, step 9: two streams in the transform and the staging buffer
+empty). If lane 0 were idle in such a cycle and a restart then cancelled the
+early pass, the flush could cut the last spectrum of the previous hop. We
+have not proved that this cannot happen in the whole design. A probe of the
+design in all eleven bench runs and in 120 pass ends under back-pressure
+never found lane 1 with a stream in its transform, its staging buffer empty
+and lane 0 idle. At best lane 1 wrote its last beat in the cycle where lane
+0 became idle. The spectrum arbiter's lane order is the reason we expect,
+since lane 0's last spectrum leaves only after lane 1's previous one.
+
+Mutant 104
+~~~~~~~~~~
+
+Lane 0 checks the readiness of its last read of a stream against the group of
+its next stream. For streams k = 6m + 2 (group 2m of pair 2) that is pair
+2's next group, whose entry the background makes 4 cycles after pair 0's
+entry of the same group, and lane 1 waits for pair 0's entry anyway. The
+counterexample holds the inputs to one confirmed hop after a reset, with no
+stall and every packet but the last one written. Both lanes wait on the last
+reads of streams 2 and 3 at step 69. At step 70 bank 4 holds one group of the
+last packet, so the design issues and the mutant waits, and rd_en differs at
+step 71. The read, and the spectrum, only come later. In the bench only
+test=group_size shows it, where the lanes wait on a 4,096-tone packet at
+G = 64: 369 of its 10,755 m_spec beats leave 1 to 3 fabric cycles later, in
+the same order and with the same data.
+
+Where the next stream's group is lower (stream 94 to stream 96, group 31 to
+group 32) the mutant would let a read go early. Lane 1's partner read there
+waits for pair 2's entry of group 31, which comes after pair 1's, and the
+early read therefore cannot issue. This is reasoning, not part of the proof. The
+specification bounds only the latency to the first spectrum of a hop
+(60 cycles) and the hop time (3,200 cycles). The first pair of streams
+(both of group 0) is never held, so the latency cannot move. The hop time
+comes near its bound only when the closing packet is short, and the lanes
+then wait on the first stream alone: the workload prints the same
+hop_cycles 3169 with the mutant.
+
+Checks
+------
+
+``make mutant-proofs`` (tests/equivalence/proofs.mk) runs every task and
+fails unless each ends as its mutants.toml expects. A time-out, an error or
+an unreadable status counts as a miss. Run proofs-r1 took 34 minutes on one
+thread, most of it in the searches for the counterexamples of
+background_port (522 s) and of mutant 104 (1,105 s).
+
+- The bench is unchanged and no new sign-off run was made. The draw's
+  figures stay those of signoff-r10 (27 of 30, 18 of 20), because signoff
+  replaces a mutant only by a proof of its own, and its proofs left these
+  five undecided.
+- Mutants 3 and 104 stay survivors for the reasons above. The early start of
+  mutant 3 and the early read of mutant 104 are unreached and reasoned out,
+  not proved impossible.
+- The search for background_port's counterexample runs on ABC's BMC, with
+  z3 checking its trace, because z3 itself had not passed step 11 after
+  15 minutes. It is a search that must fail, not a proof.
+- A probe below the rated spacing gave latency_cycles 128 when packet N
+  followed a short packet N-1 within a few cycles (hop 8 of the probe: last
+  CSI beat at cycle 22436, first spectrum at 22564). With packet N 1,000
+  cycles after N-1 the same probe gave 48 and 49. The plan's 60-cycle budget
+  assumes the pass is armed during packet N-1, which the rated spacing
+  gives.
