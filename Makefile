@@ -7,6 +7,7 @@ SIGNOFF_JOBS   := 8
 
 include flow/flow.mk
 include flow/checks.mk
+include tests/equivalence/proofs.mk
 
 .PHONY: all test bench early signoff clean image
 
@@ -38,9 +39,11 @@ early: place
 	  --out build/signoff-early-$(FLOW_RUN)
 
 # FULL SIGN-OFF
+# The own checks run even when the sign-off or one of them misses, so that no miss hides another (r11 stopped
+# after the yield rules). The target fails if either misses.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D run=$(FLOW_RUN) --out build/signoff-$(FLOW_RUN)
-	$(MAKE) checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D run=$(FLOW_RUN) --out build/signoff-$(FLOW_RUN); \
+	status=$$?; $(MAKE) -k checks || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -106,3 +106,63 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - The bank row runs flush with the north edge from y = 56 um, and the logic
        strip below is planned from that.
      - the first placement and the CI floorplan check
+
+Findings of the first full pass
+-------------------------------
+
+The first full pass (runs r1 to r10) left these findings against the block as
+built. Each row names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - r10 was put together from r7's placement, r8's clock tree and r9's
+       route, so no run of the scripts from an empty build folder had reached
+       GDS.
+     - serious
+     - ``make signoff`` ran from a clean checkout of b30be55 into an empty
+       build folder. Placement, clock tree, detailed route and the database
+       before the ECO came out identical to r7's, r8's, r9's and r10's
+       (equal checksums), so the flow needs no input outside the repository.
+     - run r11
+   * - Clock trunk nets use M2 to M5 beyond pin access (929 wires beyond 1 um
+       of a pin on r10, 2,408 beyond the pin access that the specification now
+       derives from the technology LEF).
+     - moderate
+     - Not fixed. The wires are counted by cause, and three attempts on the
+       trunk nets of r10's global route (supply pads beside the reserved
+       tracks, pin-access windows, trunk cells off the supply columns) left
+       between 982 and 2,395 wires. The item stays in signoff/pending.
+     - yield rules on r11, runs record "Clock trunk wiring below M6"
+   * - core_clk insertion delay meets its limit by 1.3 ps and hold by
+       +5.0 ps, so a change of the netlist or tree can miss either.
+     - moderate
+     - Design targets of 335 ps and 70 ps are set in the specification, with
+       the sinks that set the insertion delay. The tree does not meet them
+       yet.
+     - clock report on r11
+   * - Five mutants survived the bench on reasoning alone.
+     - minor
+     - Three are proved equivalent at the smallest scope whose outputs do not
+       differ (history issued[1], avg_ram read_q, packer1 field_sat). Two are
+       not equivalent and stay survivors, because they only delay a pass
+       start (up to 7 cycles) or some reads (about 4 cycles), which the
+       specification does not bound (runs/mutants.rst).
+     - ``make mutant-proofs`` (run proofs-r1), signoff mutants
+   * - A probe found latency_cycles 128 when packet N follows a short packet
+       N-1 within a few cycles, far below the rated 1,000-cycle spacing.
+     - minor
+     - None. The 60-cycle latency is specified at the rated spacing, where
+       the same probe read 48 to 49 cycles.
+     - probe outside the bench, not kept (runs/mutants.rst)
+   * - The ECO stage logged that it removed the wires of 0 nets while it
+       changed 17 to 23 cells.
+     - minor
+     - The incremental global router had already removed them during the
+       repairs. The log now counts the nets by who removed their wires.
+     - reproduction of r10's ECO (43 nets: 26 by the router, 17 new)

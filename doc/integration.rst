@@ -4,15 +4,14 @@ Integration notes
 ``mse`` is one flat hardened block, 292.410 x 171.990 um (die), with its seven
 SRAMs inside. These notes are for the SoC floorplan and timing owners.
 
-Every figure in these notes is of run r10, the latest signed-off layout
-(run record "r9 and r10: clock balance before global routing, late leaves in
-the ECO"), unless a row names another source. The figures will be replaced
-with those of run r11, the clean rebuild, once its sign-off is done. Figures
-marked "script" come from ``make integration-figures FLOW_RUN=r10``
-(scripts/integration_figures.tcl), which reads the run's final database, SPEF
-and SDC, times one corner per OpenROAD session and writes
-build/integration-r10/integration_figures_r10.txt. It takes about four
-minutes on two threads.
+Every figure in these notes is of run r11, the clean rebuild of commit
+b30be55 by ``make signoff`` from an empty build folder (run record "r11: clean
+rebuild"), unless a row names another source. Its final database is identical
+to that of r10, the earlier signed-off layout. Figures marked "script" come
+from ``make integration-figures FLOW_RUN=r11`` (scripts/integration_figures.tcl),
+which reads the run's final database, SPEF and SDC, times one corner per
+OpenROAD session and writes build/integration-r11/integration_figures_r11.txt.
+It takes about four minutes on two threads.
 
 Views
 -----
@@ -39,6 +38,22 @@ took the slow clock-to-output and hid hold misses at the top.
    * - mse.sdc, mse_model.sdc
      - the block's constraints, and the copy without set_driving_cell that the
        models were written from
+   * - mse_handoff_slow.sdc, mse_handoff_fast.sdc
+     - port constraints for the SoC, one file per corner, every port delay a
+       number with a comment naming the clock arrival it counts from; they
+       read in a plain OpenSTA session with nothing sourced
+   * - status.txt
+     - the sign-off verdict and the three yield-rule counts of the same
+       database, written by scripts/views_status.py from the checks' own
+       reports
+
+``make views`` then runs the view check (scripts/views_check.tcl). It places
+the abstract in a small top, compares its pins with the netlist and with the
+pin plan, routes six top nets across the block on reserved M6 and M7 tracks,
+and times the port paths with each model against the block's own timing of
+the same paths. ``make views-bad`` runs it on three damaged abstracts (a pin
+off its edge, a reserved track closed, openings one wire wide), each of which
+it catches.
 
 Pins
 ----
@@ -105,7 +120,7 @@ path. The arrivals below count from the block's clock pin, with the driver
 model on the clock port included. The earliest is the early (hold) arrival and the latest
 the late (setup) arrival, both with the 5% derates.
 
-.. list-table:: Clock arrival at the port registers (r10, script)
+.. list-table:: Clock arrival at the port registers (r11, script)
    :header-rows: 1
 
    * - clock
@@ -159,7 +174,7 @@ constrained or not. The SoC's 320 ps before the block, the arc and its
 360 ps after the block must fit one 909 ps core cycle. The arc below is taken
 from pin to pin, so the driver into s_csi_tlast belongs to the 320 ps.
 
-.. list-table:: s_csi arc to s_csi_tready (r10, script)
+.. list-table:: s_csi arc to s_csi_tready (r11, script)
    :header-rows: 1
 
    * - from
@@ -236,7 +251,7 @@ stacks reach the M1 and M2 cell rails and the SRAMs' M4 pins. Below M8 there
 are no supply straps, only the rails and the stacks. Positions are strap
 centres from the die origin.
 
-.. list-table:: Supply straps (r10, script)
+.. list-table:: Supply straps (r11, script)
    :header-rows: 1
 
    * - net
@@ -298,11 +313,18 @@ Routing over the block
 One M7 track in four and one M6 track in eight are kept free of every shape
 inside the block for SoC routing across it. Each is an obstruction of one wire
 width (0.032 um) from die edge to die edge in the database, on the layer's own
-track grid. The abstract LEF obstructs every other layer over the whole block,
-and M6 and M7 everywhere except on these tracks, so a top router can use them
-at the layer's own width.
+track grid, and no shape of the block comes within 0.048 um of a track's
+centre. The abstract LEF obstructs every other layer over the whole block, and
+M6 and M7 everywhere except on these tracks. Each opening spans the track's
+whole keep-out (0.096 um), and the M6 and M7 obstructions carry DESIGNRULEWIDTH
+0.032, so a top wire of the layer's own width meets no spacing rule of wide
+shapes there. An abstract with openings of one wire width made a top router
+send every crossing net round the block, and the view check now fails on it.
+OpenROAD's global router merges all obstructions of a block on one layer into
+one box, so an OpenROAD top must enter the M6 and M7 obstructions as top-level
+blockages for global routing, as the view check does.
 
-.. list-table:: Reserved tracks (r10, script)
+.. list-table:: Reserved tracks (r11, script)
    :header-rows: 1
 
    * - layer
@@ -321,7 +343,7 @@ at the layer's own width.
 Yield rule counts
 -----------------
 
-.. list-table:: Own yield-rule check on r10's routed database
+.. list-table:: Own yield-rule check on r11's routed database
    :header-rows: 1
 
    * - rule
@@ -331,7 +353,12 @@ Yield rule counts
    * - unpadded cells with five or more signal pins
      - 0 of 34,515
    * - clock trunk wiring below M6 outside pin access
-     - 929 wires, 552.5 um (target 0, open)
+     - 2,408 wires, 1,089.1 um (target 0, open)
+
+Pin access is the via stack from a pin up to M6 and its landings, which the
+specification bounds by the pin's box grown by 0.323 um in x and 0.417 um in
+y. Of the trunk wires outside it, 674 are M5 steps between M6 tracks, 1,466
+landing jogs of pin via stacks and 268 runs on M2 to M5.
 
 Test
 ----
@@ -342,7 +369,7 @@ each scan_in through buffers, inverters and SI pins to its scan_out. Chains 0
 to 14 return their pattern inverted, because SDFH has only QN, and chain 15
 returns it as shifted in.
 
-.. list-table:: Scan chains (r10, script)
+.. list-table:: Scan chains (r11, script)
    :header-rows: 1
 
    * - chains
@@ -364,11 +391,18 @@ Open items at hand-off
 ----------------------
 
 - core_clk insertion delay is 348.7 ps at the slow corner against 350 ps
-  (own clock report), 1.3 ps to spare. Skew is 71.4 ps against 80 ps.
+  (own clock report), 1.3 ps to spare. Skew is 71.4 ps against 80 ps. The
+  specification's design targets of 335 ps and 70 ps are not met yet.
 - The clock trunk wiring count above is not zero.
 - The s_csi arc leaves 51 ps of the core cycle at the slow corner, and the
   timer's setup slack on it is 24.1 ps.
+- The timing models miss the view check's 10 ps tolerance on 12 of 17 port
+  rows at each corner (check of r10's views, whose database r11 repeats): write_timing_model leaves out the 5% derate (inputs 18
+  to 33 ps optimistic), keeps only the longest clock-to-output (output hold up
+  to 150 ps optimistic on s_csi_tready), and folds the clock latency into the
+  resets' and scan_en's bounded arcs. The combinational s_csi arcs and the
+  m_spec data outputs agree within 9.2 ps. Until the models are corrected, the
+  top should time the block's ports flat, from mse.v and mse.spef.
 - The SoC grid's share of the IR-drop limit (1.71% per rail) has not been
   checked at the top.
 - The views have not been read into an SoC-level run.
-- Every figure here is of r10 and has not yet been read on r11.

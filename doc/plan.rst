@@ -469,6 +469,26 @@ The builder places the buffers of a gated clock's subtree at the branch points o
 its own H-tree, so a leaf buffer that stands more than 10 um from the middle of
 its registers is moved there before timing repair.
 
+The limits on core_clk are 80 ps of skew and 350 ps of insertion delay at the
+slow corner. We design the tree to 70 ps and 335 ps. The 15 ps of insertion
+margin is the largest difference that we have seen between the arrival that
+the global route's estimate gives for one change of the tree and the arrival
+once routed (13.9 ps, when a delay buffer was taken out of r8's tree), and the
+10 ps of skew margin covers the same effect on the earliest sinks, which move
+less. A rebuild of the same scripts repeats the tree exactly (run r11), so the
+margin is for a change of the netlist or the tree and not for the tools.
+
+On r10 the tree does not meet the design targets (348.7 ps and 71.4 ps). Two
+groups of sinks set the insertion delay. The ungated register tree reaches
+most of its 5,140 sinks at 280 to 300 ps but the north-east corner (history
+bank 5's SRAM and read registers) at up to 348.8 ps, behind a 118 ps slew on
+the wire from clkbuf_3_7_0_core_clk_regs to clkbuf_4_15__f_core_clk_regs_split.
+The gated tree reaches its 15,126 sinks at 282 to 347 ps, the latest behind
+the slot gates of the Doppler lanes' transform stages, some of them behind two
+delay buffers of 24 ps. Upsizing single trunk buffers on those paths moved the
+latest sink by 1.6 ps at most, because many branches end within a few ps of
+it, so the margin has to come from the structure of the top of the tree.
+
 Test
 ----
 

@@ -169,7 +169,27 @@ does not give yet.
      - 0 router violations; deck: 0 items
      - 18,863
      - r9.rst
+   * - r11
+     - b30be55, clean ``make signoff`` from an empty build folder
+     - GDS and whole sign-off (PASS); identical to r10
+     - +14.2
+     - 0
+     - +5.0
+     - 0
+     - 0 router violations; deck: 0 items
+     - 18,863
+     - r11.rst
+   * - trunk-trial-*
+     - 8cde066 on r10's global route, trunk nets alone
+     - detailed route of the 794 trunk nets
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - trunk-trials.rst
 
-Slacks of r4, r6eco, r7, r8, r8eco, r9 and r10 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Slacks of r4, r6eco, r7, r8, r8eco, r9, r10 and r11 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of the
 latest whole sign-off in signoff.csv.

@@ -1,0 +1,129 @@
+Clock trunk wiring below M6: causes and three attempts
+======================================================
+
+The yield rules allow a trunk net (a clock net above the leaf buffers) below M6
+only for pin access. Until now the script took every wire within 1 um of one of
+the net's pins as access, and r10 had 929 wires (552.5 um) beyond that. The
+specification now derives pin access from the technology LEF (Floorplan section:
+the via stack from the pin to M6, with each landing reaching at most the third
+track of the layer above), which gives the pin's box grown by 0.323 um in x and
+0.417 um in y. The script derives these reaches when it runs and counts each
+wire under one cause. On r10's routed database (``make yield-rules
+FLOW_RUN=r10`` on the scripts of this change):
+
+.. code-block:: text
+
+   info pin access: the pin's box grown by 0.323 um in x and 0.417 um in y
+   info trunk wires below M6 by cause: M5 step between M6 tracks 674 (162.6 um)
+   info trunk wires below M6 by cause: landing jog of a pin's via stack 1466 (582.6 um)
+   info trunk wires below M6 by cause: run more than 10 um from a pin 25 (136.8 um)
+   info trunk wires below M6 by cause: run within 10 um of a pin 243 (207.1 um)
+   MISS clock trunk wiring below M6  2408 wires, 1089.081 um, on 794 trunk nets (target 0 outside pin access)
+
+The same script with the old 1 um box gives 929 wires on r10 (616 M5 steps,
+185 landing jogs, 103 runs near a pin, 25 far runs), so the stricter definition
+mainly adds landing jogs of 0.3 to 1 um.
+
+What the wires are
+------------------
+
+We read the shapes of r10's trunk nets against the supply grid and the reserved
+tracks (analysis scripts outside the repository, not kept):
+
+- The M5 steps are 0.15 to 0.22 um long, between two V5 cuts, so the trunk
+  leaves one M6 track for another two or three tracks away. 353 of the 674 lie
+  within 0.25 um of a supply column (a third would be expected at random):
+  each column puts an M6 pad on the track nearest every rail of its net, and
+  the column's own M7 shape and the reserved M7 tracks (one in four) take the
+  M7 track above, so the step goes down to M5. The rest are steps that the
+  router takes on M5 where M7 would serve as well.
+- The landing jogs are stacks that walk along M2 or M4 for 0.3 to 1 um before
+  going up. 499 of the 1,734 wires that are not steps lie within 0.25 um of a
+  supply column, 1.6 times the share at random.
+- The global route keeps the trunks on M6 and M7 (``set_routing_layers -clock
+  M6-M7``), but the detailed router does not hold a net to the layers of its
+  guide, and it has no per-net layer range. Routed alone, the trunk nets give
+  the same count as in the full route (reference below), so the wires come from
+  the router's own choices and not from crowding by other nets.
+
+Attempts
+--------
+
+Each attempt routes the 794 trunk nets of a copy of r10's global-routed
+database alone, with every other net's pins taken off, and counts them with
+the yield-rules script: ``make trunk-trial FLOW_RUN=r10 TRUNK_TRIAL="..."``
+(flow/trunk_trial.tcl of 8cde066), 4 threads, 64 router iterations, every
+run ending with no violation. The windows run used a draft of the stage that
+differs only in the place trial's code; it stopped with a Tcl error
+(``wrong # args``) after writing its database, so the yield-rules script was
+run on that database by hand. The other runs counted within the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change before the route
+     - wires (um)
+     - M5 steps
+     - landing jogs
+     - runs near / far
+   * - reference
+     - none
+     - 2,409 (1,115.4)
+     - 687
+     - 1,473
+     - 226 / 23
+   * - ``pads``
+     - supply stacks drawn again with their M6 pads only beside the reserved
+       tracks (MSE_SUPPLY_M6_TRACKS = beside_reserved), so six M6 tracks in
+       eight hold no supply shape anywhere
+     - 2,319 (1,108.4)
+     - 550
+     - 1,496
+     - 247 / 26
+   * - ``windows``
+     - M2 to M5 closed to every net outside the pin-access box of each trunk
+       pin
+     - 982 (435.7)
+     - 174
+     - 648
+     - 158 / 2
+   * - ``place``
+     - trunk cells with a clock pin within 0.5 um of a supply column moved
+       along their row (997 moved, 1,072 pins still near a column after
+       legalization)
+     - 2,395 (1,126.5)
+     - 658
+     - 1,465
+     - 247 / 25
+
+A run of both changes together (``pads windows``) was stopped in its first
+router iteration, because the clean rebuild's detailed route beside it had
+been killed for memory once already (run r11), so it gave no figure.
+
+Two side trials with a scratch copy of the same route and uniform windows
+(before the windows took the derived reaches) gave 1,587 wires with windows of
+0.5 um and 716 with windows of 0.25 um.
+
+Findings
+--------
+
+- Moving the supply pads off the trunks' tracks removes a fifth of the M5
+  steps and nothing else, so the pads are one cause of the steps but not the
+  main one.
+- Moving trunk cells off the supply columns changes nothing, so the columns'
+  effect on the landing jogs comes through the tracks and not through the pins'
+  places. The place trial legalized without the padding rule on its first run
+  (268 unpadded cells in its database); the stage now sources the padding
+  first.
+- Closing M2 to M5 outside the pin-access windows cuts the count by 60%.
+  What is left lies inside the windows of other trunk pins, mostly the
+  neighbouring pin of the same buffer, since the obstructions are shared by
+  every net and the router has no per-net layer rule.
+- None of the attempts reaches zero. The windows attempt is also not a flow
+  yet: it would need the trunk wiring held while the other nets are routed,
+  which the router does not do on a routed database (it moves the trunks of
+  untouched nets), so it was judged on the trunk nets alone and not carried
+  into a full run.
+
+The yield-rules row stays in signoff/pending with r11's figure and this cause.

@@ -8,74 +8,96 @@ product of each antenna with a reference antenna, sums tones into 64 groups
 keeps a 36-packet history in six SRAMs and sends a 32-bin Doppler spectrum of
 every stream once per hop on a second AXI4-Stream in the fabric clock domain.
 
-![routed layout](runs/r10/layout.png)
+![units of the routed block](runs/r11/units.png)
 
-The routed block of run r10, without filler and tap cells: six history banks in
-three facing pairs along the north edge, the background SRAM on the west side,
-logic below.
+The routed block of run r11, cells coloured by unit, with the seven SRAMs
+outlined: the six history banks in three facing pairs along the north edge,
+the background SRAM on the west side, the conj lanes and CSI input in the
+south-west by the s_csi pin strip, the two Doppler lanes in the middle and
+east, and spectrum_tx with the fabric clock domain along the south-east
+m_spec pin strip. Clocks, resets and scan enter on the west edge.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 10d7708, and the
-outline with it: core 288.738 x 169.830 um, die 292.410 x 171.990 um
-(die_area_um2 50,291.6). Run r10, built by `make` from r7's placement with
-r8's clock tree, the clock balance step before global routing and the ECO
-stage of runs/r9.rst, ended its whole sign-off in SIGNOFF PASS: 29 checks
-passed, none open. The project's own clock report now meets core_clk's skew
-and insertion delay targets on it. One own check still misses: clock trunk
-wiring below M6 (yield rules). It stands in signoff/pending with its figure
-under a key without a colon, so the design is not yet signed off.
+The design is **not signed off**. Run r11, a clean `make signoff` of commit
+b30be55 from an empty build folder, ended its whole sign-off in SIGNOFF PASS
+(29 checks passed, none open). Its placement,
+clock tree, route and final database are identical to those of r10, from
+which the earlier figures came (runs/r11.rst). One own check misses: clock
+trunk wiring below M6 (yield rules), which stands in signoff/pending with its
+figure and cause after three attempts (runs/trunk-trials.rst). The RTL and the
+outline are frozen at commit 10d7708: core 288.738 x 169.830 um, die
+292.410 x 171.990 um (die_area_um2 50,291.6).
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +14.2 ps | r10, sign-off |
-| fabric clock, setup | 1,333 ps | met | r10, sign-off |
-| hold, both modes | 0 at every corner | met, +5.0 ps at the fast corner | r10, sign-off |
-| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 29.3 ps | r10, sign-off |
-| clock-pin slew | 60 ps at the typical corner | met, 47.3 ps worst | r10, sign-off |
-| hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | r10, sign-off |
-| latency (bench_latency_cycles) | at most 60 cycles | 57 | r10, sign-off |
-| input stall (bench_input_stall_cycles) | 0 | 0 | r10, sign-off |
-| SLVT share | at most 35% of cells | 25.5% | r10, clock report |
-| outline | 1.7:1, long side south, 52% starting utilization | 1.700:1, 52.00% | r2, floorplan check |
-| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | met, 71.4 ps and 348.7 ps | r10, clock report |
-| IR drop | 2.5% per rail | 0.79% (5.6 mV) | r10, sign-off |
-| DRC, LVS, routing | clean | clean (deck on 108 of 540 windows) | r10, sign-off |
-| slew and capacitance | Liberty's limits | met | r10, sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 929 wires (552.5 um, miss) | r10, yield rules |
-| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | r10, scan shift |
-| four-state reset of the control outputs | none unknown | none unknown | RTL of 10d7708 |
-| equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | r10, sign-off |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | r10, sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | r10, sign-off |
-| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,590 placed, 119,206 at synthesis | r10, sign-off |
-| power on the workload | none set | 88.9 mW | r10, sign-off |
+All figures are from run r11 (commit b30be55): sign-off figures from
+`signoff run signoff/mse.toml -D run=r11` in `make signoff`, own checks from
+`make checks` of the same run, except where a row says otherwise.
 
-Sign-off figures come from `signoff run signoff/mse.toml -D run=r10` on the
-layout that `make` built (runs/r9.rst names the flow's commits);
-runs/signoff.csv keeps them. The own checks' figures are from the own check
-targets (`make clock-report`, `yield-rules`, `scan-shift`) on r10's final
-database; the four-state run is of the RTL, unchanged since 10d7708.
+| target | limit | measured on r11 | source |
+|---|---|---|---|
+| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +14.2 ps | sign-off |
+| fabric clock, setup | 1,333 ps | met | sign-off |
+| hold, both modes | 0 at every corner | met, +5.0 ps at the fast corner | sign-off |
+| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 29.3 ps | sign-off |
+| clock-pin slew | 60 ps at the typical corner | met, 47.3 ps worst | sign-off |
+| hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | sign-off bench |
+| latency (bench_latency_cycles) | at most 60 cycles | 57 | sign-off bench |
+| input stall (bench_input_stall_cycles) | 0 | 0 | sign-off bench |
+| outline (die_area_um2) | 50,291 to 50,292 um2, 1.7:1, long side south | 50,291.6 um2 | sign-off goals |
+| SLVT share | at most 35% of cells | 25.5% | clock report |
+| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | met, 71.4 ps and 348.7 ps | clock report |
+| IR drop | 2.5% per rail | 0.79% (5.6 mV) | sign-off |
+| DRC, LVS, routing | clean | clean (DRC deck on 108 of 540 windows) | sign-off |
+| slew and capacitance | Liberty's limits | met | sign-off |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,408 wires (1,089.1 um, miss) | yield rules of this commit on r11's database |
+| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | scan shift |
+| four-state reset of the control outputs | none unknown | none unknown | four-state run of the RTL |
+| equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
+| coverage | 90% of lines and branches | 99.8% and 99.8% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | sign-off |
+| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,590 placed, 119,206 at synthesis | sign-off |
+| power on the workload | none set | 88.9 mW | sign-off |
+
+The clean run's own yield-rules check, from the scripts of b30be55, still
+counted pin access as 1 um round a pin and read 929 wires; the row above is
+the yield-rules script of this commit, run on r11's final database.
 
 ## Open items
 
-- Yield rule: the detailed router leaves trunk clock nets on M2 to M5 near
-  their pins and makes short M5 jogs between M6 tracks, although the global
-  router keeps them on M6 and M7 (929 wires on r10, 724 of them within 5 um
-  of a pin). Routed alone, before any other net, the trunk nets had as many
-  such wires (trial x10 in runs/r9.rst), and with the routing layers set to
-  M6 and M7 for them the router could not reach their pins (trial x12). No
-  per-net layer floor is available in the detailed router.
-- core_clk insertion delay meets its target by 1.3 ps (348.7 ps against
-  350 ps) and skew by 8.6 ps; the latest sink is the clock pin of history
-  bank 5's SRAM.
+- Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,408 wires
+  (1,089.1 um) on r11. Pin access is now derived from the technology LEF
+  (doc/plan.rst, Floorplan), and each wire is counted by cause: 674 M5 steps
+  between M6 tracks, 1,466 landing jogs of pin via stacks, 268 runs. The
+  detailed router does not hold a net to its M6-M7 global route and has no
+  per-net layer range. Of three attempts on r10's trunk nets routed alone,
+  closing M2 to M5 outside the pin-access windows left the fewest (982), and
+  it is not yet a flow, because the trunk wiring would have to be held while
+  the other nets route.
+- core_clk insertion delay meets its limit by 1.3 ps (348.7 ps) and skew by
+  8.6 ps (71.4 ps). The specification sets design targets of 335 ps and 70 ps,
+  which the tree does not meet yet; hold is +5.0 ps at the fast corner.
+- The Liberty timing models miss the view check's 10 ps tolerance on 12 of 17
+  port rows at each corner (no derate, no minimum clock-to-output, bounded
+  reset arcs), so `make views` fails; the top should time the ports flat from
+  the netlist and SPEF until they are corrected (doc/integration.rst).
 - The DRC deck ran on 108 of the die's 540 windows; the others were not
-  checked on r10.
-- The hand-off views were written for r10 (build/r10/views: GDS, abstract
-  LEF, slow and fast timing models, netlist, SPEF, SDC), one corner a session,
-  and have not been checked at an SoC level.
+  checked.
+- Two of the five mutants that the bench leaves alive, lane 1's descriptor
+  count and the hop scheduler's c0_local load, are not equivalent to the
+  design: they delay a pass start by up to 7 cycles and some reads by about
+  4 cycles, which the specification does not bound, so no bench check can
+  fail them. The other three are proved equivalent (`make mutant-proofs`,
+  runs/mutants.rst).
+- A probe with packet N following a short packet N-1 within a few cycles,
+  far below the rated 1,000-cycle spacing, read latency_cycles 128 against
+  the 60-cycle budget, which the specification states for the rated spacing.
+- CI took 49 minutes in the last local test, beside a sign-off run (the
+  bench side 7 of them), against the 20-minute aim; synthesis and placement
+  set the time.
+- The hand-off views have been written and checked for r10, whose database
+  r11 repeats, and not yet from r11's own run folder.
 
 ## Using it
 
@@ -85,23 +107,31 @@ which CI runs through `.ci/run`, is
 
     make test
 
-It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement with its own checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, unconnected supplies),
-`signoff run --early` on the placed database and the floorplan check
-(scripts/floorplan_check.tcl). It took 39 minutes on this machine in a fresh
-clone with an empty HOME (commit a1a5b14), beside a clock tree trial on four
-threads.
+It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`
+(6 jobs) beside the flow through placement (8 threads) with its own checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies), then `signoff run --early` on the placed database and
+the floorplan check (scripts/floorplan_check.tcl). In a fresh clone with an
+empty HOME (commit f935736) it passed in 49 minutes, run beside the whole
+sign-off of r11, which took 8 of the 15 cores; the bench side took 7 minutes
+of that, so the time is set by synthesis and placement.
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
 `make grt` balances core_clk's tree before the stock global route
 (flow/clock_balance.tcl), and `make route` ends with the ECO stage
 (flow/eco.tcl), which upsizes late clock leaf buffers, repairs hold and slew
 on extracted parasitics and routes again only the nets that it touched.
-`make signoff` runs the whole sign-off on that run and the own checks
-(`make checks`: yield rules, scan shift, four-state reset, clock report), and
-`make views` writes the hand-off views (GDS, abstract LEF, a timing model per
-corner, netlist, SPEF and SDC) to build/NAME/views. `make checks-bad
+`make signoff` runs the whole sign-off on that run and then every own check
+(`make -k checks`: yield rules, scan shift, four-state reset, clock report),
+`make trunk-trial` routes a run's clock trunk nets alone with the changes
+that TRUNK_TRIAL names (runs/trunk-trials.rst), and
+`make views` writes the hand-off views (GDS, abstract LEF, a timing model and
+a hand-off SDC per corner, netlist, SPEF, SDC and status.txt with the
+sign-off verdict and yield-rule counts) to build/NAME/views and checks them
+as a top would read them (scripts/views_check.tcl; `make views-bad` runs that
+check on three damaged abstracts). `make unit-image` and `make
+integration-figures` make the README's picture and the integration notes'
+figures from a run's final database. `make checks-bad
 FLOW_RUN=NAME` runs every own check on damaged copies of that run, made by the
 scripts in tests/cases, and fails unless each check misses its damaged item
 (runs/own_checks.rst).
