@@ -93,9 +93,9 @@ the yield-rules script of this commit, run on r11's final database.
 - A probe with packet N following a short packet N-1 within a few cycles,
   far below the rated 1,000-cycle spacing, read latency_cycles 128 against
   the 60-cycle budget, which the specification states for the rated spacing.
-- CI took 49 minutes in the last local test, beside a sign-off run (the
-  bench side 7 of them), against the 20-minute aim; synthesis and placement
-  set the time.
+- CI took 48.7 minutes in the last local test (f4e8e38), against the
+  20-minute aim; synthesis and placement set the time, and running the bench
+  beside them did not shorten it.
 - The hand-off views have been written and checked for r10, whose database
   r11 repeats, and not yet from r11's own run folder.
 
@@ -112,9 +112,9 @@ It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), then `signoff run --early` on the placed database and
 the floorplan check (scripts/floorplan_check.tcl). In a fresh clone with an
-empty HOME (commit f935736) it passed in 49 minutes, run beside the whole
-sign-off of r11, which took 8 of the 15 cores; the bench side took 7 minutes
-of that, so the time is set by synthesis and placement.
+empty HOME it passed in 48.7 minutes at commit f4e8e38 with nothing else
+running (the bench side 7 minutes), about ten minutes longer than the 39 of
+the serial test at 5f7d504; the cause was not traced.
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
 `make grt` balances core_clk's tree before the stock global route
