@@ -369,10 +369,7 @@ foreach net $trunks {
       dict incr reach_counts [expr {min(10, int(ceil(double($reach) / $dbu)))}]
       set cause [wire_cause $shape $shapes $reach]
       dict incr cause_counts $cause
-      if {![dict exists $cause_lengths $cause]} {
-        dict set cause_lengths $cause 0
-      }
-      dict set cause_lengths $cause [expr {[dict get $cause_lengths $cause] + max($x_max - $x_min, $y_max - $y_min)}]
+      dict incr cause_lengths $cause [expr {max($x_max - $x_min, $y_max - $y_min)}]
       incr trunk_shapes
       incr mixed_shapes [dict get $mixed $net]
       set trunk_length [expr {$trunk_length + max($x_max - $x_min, $y_max - $y_min)}]
