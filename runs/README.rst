@@ -169,6 +169,16 @@ does not give yet.
      - 0 router violations; deck: 0 items
      - 18,863
      - r9.rst
+   * - r11, first try
+     - b30be55, clean ``make signoff`` from an empty build folder
+     - killed for memory in the detailed route's first iteration
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - r11.rst
    * - r11
      - b30be55, clean ``make signoff`` from an empty build folder
      - GDS and whole sign-off (PASS); identical to r10
@@ -189,6 +199,26 @@ does not give yet.
      - 0 router violations
      - \-
      - trunk-trials.rst
+   * - proofs-r1
+     - mutant proofs as committed in b60b7d5
+     - 14 SBY tasks, each as expected
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst
+   * - ci-f935736, ci-f4e8e38
+     - .ci/run in a fresh clone, empty HOME
+     - placement, early sign-off, floorplan check (pass)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ci.rst
 
 Slacks of r4, r6eco, r7, r8, r8eco, r9, r10 and r11 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of the

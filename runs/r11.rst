@@ -13,6 +13,10 @@ threads, started at the beginning of the session.
 The routed block of r11, cells coloured by unit, with the pin strips
 (``make unit-image FLOW_RUN=r11``).
 
+.. image:: r11/layout.png
+
+The routed block of r11 (``make image FLOW_RUN=r11``).
+
 Result
 ------
 

@@ -1,0 +1,35 @@
+CI with the bench beside the flow
+=================================
+
+CI took 39 minutes at 5f7d504, with the bench, coverage and mutants run
+before synthesis and placement. ``make test`` now starts the sign-off's
+bench, coverage and mutants (6 jobs) beside the flow to placement (8 threads)
+and waits for both. Two local runs of .ci/run in a fresh clone with an empty
+HOME, with the target's own last line:
+
+.. code-block:: text
+
+   ci-f935736 (beside r11's sign-off on 8 threads):
+   test: bench side exit 0, flow side exit 0, 2930 s
+   ci-f4e8e38 (nothing else running):
+   test: bench side exit 0, flow side exit 0, 2924 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - total
+     - bench side
+   * - 5f7d504, serial
+     - 39 min
+     - in series
+   * - ci-f4e8e38, parallel
+     - 48.7 min
+     - 7 min
+
+The bench side now ends long before the flow, but the whole run took about
+ten minutes longer than the serial one, so the flow side alone grew. We did
+not trace why. Up to placement, the flow changed between the two only by the
+supply-stack option, whose default draws the same stacks by reading of the
+code (not run). The
+20-minute aim is not met.

@@ -29,6 +29,14 @@ figure and cause after three attempts (runs/trunk-trials.rst). The RTL and the
 outline are frozen at commit 10d7708: core 288.738 x 169.830 um, die
 292.410 x 171.990 um (die_area_um2 50,291.6).
 
+Closed: every sign-off check on r11; scan shift, four-state reset and the
+clock report's limits; the rebuild from committed files; three of the five
+surviving mutants, proved equivalent. Open: trunk wiring below M6 and the
+timing models of the hand-off views (both in signoff/pending), the clock
+design targets of 335 ps and 70 ps, two survivors that the specification
+cannot fail, a clean run of the latest commit, and release 1.0 (see Open
+items).
+
 ## Targets and results
 
 All figures are from run r11 (commit b30be55): sign-off figures from
@@ -51,7 +59,7 @@ All figures are from run r11 (commit b30be55): sign-off figures from
 | IR drop | 2.5% per rail | 0.79% (5.6 mV) | sign-off |
 | DRC, LVS, routing | clean | clean (DRC deck on 108 of 540 windows) | sign-off |
 | slew and capacitance | Liberty's limits | met | sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,408 wires (1,089.1 um, miss) | yield rules of this commit on r11's database |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,408 wires (1,089.1 um, miss) | yield-rules script of cd93578 on r11's database |
 | scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | four-state run of the RTL |
 | equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
@@ -62,35 +70,38 @@ All figures are from run r11 (commit b30be55): sign-off figures from
 
 The clean run's own yield-rules check, from the scripts of b30be55, still
 counted pin access as 1 um round a pin and read 929 wires; the row above is
-the yield-rules script of this commit, run on r11's final database.
+the yield-rules script of cd93578 (pin access derived from the technology
+LEF), run on r11's final database.
 
 ## Open items
 
 - Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,408 wires
-  (1,089.1 um) on r11. Pin access is now derived from the technology LEF
+  (1,089.1 um) on r11 (b30be55, counted with the script of cd93578). Pin access is now derived from the technology LEF
   (doc/plan.rst, Floorplan), and each wire is counted by cause: 674 M5 steps
   between M6 tracks, 1,466 landing jogs of pin via stacks, 268 runs. The
   detailed router does not hold a net to its M6-M7 global route and has no
-  per-net layer range. Of three attempts on r10's trunk nets routed alone,
+  per-net layer range. Of three attempts on r10's trunk nets routed alone
+  (trunk-trial runs, 8cde066),
   closing M2 to M5 outside the pin-access windows left the fewest (982), and
   it is not yet a flow, because the trunk wiring would have to be held while
   the other nets route.
-- core_clk insertion delay meets its limit by 1.3 ps (348.7 ps) and skew by
-  8.6 ps (71.4 ps). The specification sets design targets of 335 ps and 70 ps,
+- On r11 (b30be55), core_clk insertion delay meets its limit by 1.3 ps
+  (348.7 ps) and skew by 8.6 ps (71.4 ps). The specification sets design targets of 335 ps and 70 ps,
   which the tree does not meet yet; hold is +5.0 ps at the fast corner.
 - The Liberty timing models miss the view check's 10 ps tolerance on 12 of 17
-  port rows at each corner (no derate, no minimum clock-to-output, bounded
+  port rows at each corner on r10's views, written and checked with the
+  scripts of 5f1f78c (no derate, no minimum clock-to-output, bounded
   reset arcs), so `make views` fails; the top should time the ports flat from
   the netlist and SPEF until they are corrected (doc/integration.rst).
-- The DRC deck ran on 108 of the die's 540 windows; the others were not
-  checked.
+- The DRC deck ran on 108 of the die's 540 windows on r11; the others were
+  not checked.
 - Two of the five mutants that the bench leaves alive, lane 1's descriptor
   count and the hop scheduler's c0_local load, are not equivalent to the
   design: they delay a pass start by up to 7 cycles and some reads by about
   4 cycles, which the specification does not bound, so no bench check can
-  fail them. The other three are proved equivalent (`make mutant-proofs`,
-  runs/mutants.rst).
-- A probe with packet N following a short packet N-1 within a few cycles,
+  fail them. The other three are proved equivalent (run proofs-r1 of
+  `make mutant-proofs`, scripts as committed in b60b7d5, runs/mutants.rst).
+- A probe outside the bench (not kept), with packet N following a short packet N-1 within a few cycles,
   far below the rated 1,000-cycle spacing, read latency_cycles 128 against
   the 60-cycle budget, which the specification states for the rated spacing.
 - CI took 48.7 minutes in the last local test (f4e8e38), against the
