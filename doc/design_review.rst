@@ -160,6 +160,18 @@ built. Each row names the run or test that covers it.
      - None. The 60-cycle latency is specified at the rated spacing, where
        the same probe read 48 to 49 cycles.
      - probe outside the bench, not kept (runs/mutants.rst)
+   * - The timing models from write_timing_model miss the block's own port
+       timing by up to 33 ps at the inputs, 150 ps for hold at s_csi_tready
+       and 274 ps on the resets (check of r10's views), because they leave out
+       the derates, keep only the longest clock-to-output and count the clock
+       latency into bounded arcs. A top would read its hold at the outputs as
+       met when it is not.
+     - serious
+     - Each model is fitted to the block's port timing at the hand-off SDC's
+       drivers and at the table loads (scripts/views_model.py), with a min
+       model for hold. The view check times every port again at 10 fF and at
+       40 fF, a load that the fit did not use.
+     - view check of the release run, ``make views-bad`` (unfitted model)
    * - The ECO stage logged that it removed the wires of 0 nets while it
        changed 17 to 23 cells.
      - minor

@@ -21,6 +21,33 @@ build/NAME/views. Each timing model is written in an OpenROAD session with
 only its own corner loaded, because with both corners loaded the fast model
 took the slow clock-to-output and hid hold misses at the top.
 
+write_timing_model alone gives a model that leaves out the 5% derates, keeps
+only the longest clock-to-output of each output and counts the clock latency
+into the resets' and scan_en's bounded arcs. On r10 that made the model up to
+33 ps optimistic at the inputs and 150 ps optimistic for hold at s_csi_tready.
+The raw model is therefore fitted to the block. The block's port paths are
+timed on the final database with its own SDC and SPEF
+(scripts/views_block.tcl), the raw model is timed in a small top with the
+hand-off SDC, both at the SDC's 10 fF output load and at each load of the
+model's output tables up to 92 fF, and scripts/views_model.py moves each arc
+by the difference of the two slacks, interpolated between those loads. Setup
+differences go into the max model (mse_slow.lib, mse_fast.lib) and hold
+differences into the min model (mse_slow_min.lib, mse_fast_min.lib), which
+carries the shortest clock-to-output. A top reads both for each corner:
+
+.. code-block:: tcl
+
+   read_liberty -corner slow -max mse_slow.lib
+   read_liberty -corner slow -min mse_slow_min.lib
+
+The fit holds for the hand-off SDC's BUFx4 input drivers, with the hand-off
+SDC's derates applied to the model's arcs. The constraint arcs are scalars, so
+a top that drives the inputs with a much slower slew sees setup and hold
+figures that the model does not follow. Output loads above 92 fF are
+extrapolated along the last segment of the fit. The scan_out port nets are
+long inside the block: at 80 fF the slow corner's clock-to-output of
+scan_out grows by several hundred ps, which the model now carries.
+
 .. list-table::
    :header-rows: 1
 
@@ -32,7 +59,13 @@ took the slow clock-to-output and hid hold misses at the top.
      - abstract (pins on M4, M5 and M9; obstructions over every occupied
        layer except the reserved M6 and M7 tracks)
    * - mse_slow.lib, mse_fast.lib
-     - timing models at the slow and fast corners, from extracted parasitics
+     - max timing models at the slow and fast corners, from extracted
+       parasitics, fitted to the block's setup timing at its ports
+   * - mse_slow_min.lib, mse_fast_min.lib
+     - min timing models, fitted to the block's hold timing at its ports
+   * - fit/
+     - the raw models, both sets of port figures and the fit's table of
+       differences (fit_slow.txt, fit_fast.txt)
    * - mse.v, mse.spef
      - final netlist and its parasitics, for flat timing at the top
    * - mse.sdc, mse_model.sdc
@@ -396,13 +429,10 @@ Open items at hand-off
 - The clock trunk wiring count above is not zero.
 - The s_csi arc leaves 51 ps of the core cycle at the slow corner, and the
   timer's setup slack on it is 24.1 ps.
-- The timing models miss the view check's 10 ps tolerance on 12 of 17 port
-  rows at each corner (check of r10's views, whose database r11 repeats): write_timing_model leaves out the 5% derate (inputs 18
-  to 33 ps optimistic), keeps only the longest clock-to-output (output hold up
-  to 150 ps optimistic on s_csi_tready), and folds the clock latency into the
-  resets' and scan_en's bounded arcs. The combinational s_csi arcs and the
-  m_spec data outputs agree within 9.2 ps. Until the models are corrected, the
-  top should time the block's ports flat, from mse.v and mse.spef.
+- The timing models follow the block's port timing within the view check's
+  10 ps at 10 fF and 40 fF on both corners. The largest difference is on the
+  hold of s_csi_tready, where the min model is up to 7.4 ps optimistic at the
+  slow corner (check of r11's views with the scripts of this release).
 - The SoC grid's share of the IR-drop limit (1.71% per rail) has not been
   checked at the top.
 - The views have not been read into an SoC-level run.

@@ -175,7 +175,7 @@ checks-bad:
 # The view check's layout steps run on copies of a run's abstract into which a script in tests/cases puts one
 # fault, and must fail on the item that the fault breaks (make views-bad FLOW_RUN=r10, after make views). They
 # also run on the abstract as written, where that item must not miss already. The target fails if a damaged
-# abstract passes or fails on some other item only.
+# abstract passes or fails on some other item only. The timing steps run the same way on an unfitted model.
 VIEWS_BAD_WORK ?= $(PROJECT_DIR)/build/views-bad
 
 .PHONY: views-bad
@@ -218,11 +218,32 @@ views-bad:
 	$(call views_expect_miss,lef_closed_track,layout,^MISS reserved M7 tracks open in the abstract)
 	$(call views_expect_miss,lef_narrow_tracks,layout route,^MISS cross_M[67]_[0-9] across the block)
 
+# UNFITTED TIMING MODEL
+# The slow corner's timing is checked on the views as written and on a copy whose models are the raw ones.
+	@echo "views-bad: lib_unfitted"
+	tclsh $(BAD_CASES)/lib_unfitted.tcl $(abspath $(VIEWS_DIR)) $(VIEWS_BAD_WORK)/lib_unfitted_views \
+	  > $(VIEWS_BAD_WORK)/lib_unfitted_damage.log 2>&1 || { cat $(VIEWS_BAD_WORK)/lib_unfitted_damage.log; exit 1; }
+	@grep '^lib_unfitted:' $(VIEWS_BAD_WORK)/lib_unfitted_damage.log
+	@$(MAKE) --no-print-directory views-check VIEWS_CHECK_STEPS='block_slow timing_slow' \
+	  VIEWS_CHECK_DIR=$(VIEWS_BAD_WORK)/good_timing > $(VIEWS_BAD_WORK)/good_timing.log 2>&1; \
+	good_status=$$?; \
+	$(MAKE) --no-print-directory views-check VIEWS_CHECK_STEPS='block_slow timing_slow' \
+	  VIEWS_DIR=$(VIEWS_BAD_WORK)/lib_unfitted_views VIEWS_CHECK_DIR=$(VIEWS_BAD_WORK)/lib_unfitted \
+	  > $(VIEWS_BAD_WORK)/lib_unfitted.log 2>&1; status=$$?; \
+	line=$$(grep -h -m 1 -E '^MISS port paths of the views' $(VIEWS_BAD_WORK)/lib_unfitted.log); \
+	if [ $$good_status -ne 0 ]; then \
+	  echo "not caught  lib_unfitted: the views as written already miss ($(VIEWS_BAD_WORK)/good_timing.log)"; \
+	elif [ $$status -ne 0 ] && [ -n "$$line" ]; then \
+	  echo "caught      lib_unfitted: $$line"; \
+	else \
+	  echo "not caught  lib_unfitted: exit status $$status, no port-path miss"; \
+	fi | tee -a $(VIEWS_BAD_WORK)/verdicts.txt
+
 # VERDICT
 	@missed=$$(grep -c '^not caught' $(VIEWS_BAD_WORK)/verdicts.txt); \
 	total=$$(wc -l < $(VIEWS_BAD_WORK)/verdicts.txt); \
 	if [ $$missed -ne 0 ]; then \
-	  echo "VIEWS BAD: $$missed of $$total damaged abstracts not caught"; \
+	  echo "VIEWS BAD: $$missed of $$total damaged views not caught"; \
 	  exit 1; \
 	fi; \
-	echo "VIEWS BAD: all $$total damaged abstracts caught"
+	echo "VIEWS BAD: all $$total damaged views caught"

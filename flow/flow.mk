@@ -115,9 +115,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_DIR)/layer_rc.tc
 	$(ORFS) do-gds
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, a timing model and a hand-off SDC for each corner, netlist, SPEF and SDC, in build/NAME/views,
-# with status.txt, which gives the sign-off verdict and the yield-rule counts of the same database. The view
-# check then runs on them, and the target fails when a source of status.txt is missing or the check misses.
+# GDS, abstract LEF, max and min timing models and a hand-off SDC for each corner, netlist, SPEF and SDC, in
+# build/NAME/views, with status.txt, which gives the sign-off verdict and the yield-rule counts of the same
+# database. The view check then runs on them, and the target fails when a source of status.txt is missing or
+# the check misses.
 # The sources and the folders can be pointed elsewhere (make views FLOW_RUN=r11 VIEWS_DIR=build/r11-views).
 VIEWS_DIR            ?= $(FLOW_WORK)/views
 VIEWS_CHECK_DIR      ?= $(VIEWS_DIR)/check
@@ -135,10 +136,12 @@ VIEWS_CHECK = $(VIEWS_ORFS) LOG_DIR=$(abspath $(VIEWS_CHECK_DIR)) VIEWS_DIR=$(ab
 .PHONY: views-check
 
 views: $(FLOW_RESULTS)/6_final.gds $(PROJECT_DIR)/scripts/views.tcl
-	$(VIEWS_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR))
-	$(VIEWS_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR))
+	@for corner in slow fast; do \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views_block.tcl RUN_LOG_NAME_STEM=views_block_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) && \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+	done
 	python3 $(PROJECT_DIR)/scripts/views_status.py --database $(FLOW_RESULTS)/6_final.odb \
 	  --gds $(FLOW_RESULTS)/6_final.gds --yield-log $(VIEWS_YIELD_LOG) --signoff-report $(VIEWS_SIGNOFF_REPORT) \
 	  --out $(VIEWS_DIR)/status.txt

@@ -1,6 +1,7 @@
 # CORNER
 # One corner a session. With both corners loaded, write_timing_model can give the fast model the slow
 # corner's clock-to-output, which would hide hold misses at the SoC level.
+set script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
@@ -23,9 +24,10 @@ read_sdc $model_sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
-# TIMING MODEL
-write_timing_model -library_name mse_$corner $views/mse_$corner.lib
-puts "views: $views/mse_$corner.lib"
+# RAW TIMING MODEL
+set fit $views/fit
+file mkdir $fit
+write_timing_model -library_name mse_$corner $fit/mse_${corner}_raw.lib
 
 # HAND-OFF CONSTRAINTS
 # The block's SDC counts every port budget from the clock pin of one port register (-reference_pin), which a
@@ -148,6 +150,42 @@ puts $channel "\n# EXCEPTIONS"
 puts $channel [join $exceptions "\n"]
 close $channel
 puts "views: $handoff_sdc"
+
+# MODEL FIT
+# The raw model is timed in a plain OpenSTA session around a small top with the hand-off SDC, at the SDC's
+# output load and at each fit load, and each of its arcs is moved by the port's slack difference to the
+# block as views_block.tcl timed it (views_model.py).
+source [file join $script_dir port_figures.tcl]
+set session $fit/model_$corner.tcl
+set channel [open $session w]
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  puts $channel [list read_liberty $library]
+}
+puts $channel [list read_liberty $fit/mse_${corner}_raw.lib]
+puts $channel [list read_verilog [file join $script_dir views_top.v]]
+puts $channel "link_design mse_top"
+puts $channel [list read_sdc $handoff_sdc]
+foreach name {port_figures write_figures} {
+  puts $channel [list proc $name [info args $name] [info body $name]]
+}
+puts $channel "set figures \[port_figures {}\]"
+foreach load $fit_loads {
+  puts $channel "set_load -pin_load $load \[all_outputs\]"
+  puts $channel "set figures \[dict merge \$figures \[port_figures @$load\]\]"
+}
+puts $channel "write_figures \$figures [list $fit/model_$corner.txt]"
+close $channel
+file delete $fit/model_$corner.txt
+exec sta -no_init -no_splash -exit $session > $fit/model_$corner.log 2>@1
+set loads [lsort -unique [lmap head [dict keys $drivers] {
+  expr {[regexp {^set_load -pin_load (\S+)$} $head -> load] ? $load : [continue]}
+}]]
+if {[llength $loads] != 1} {
+  utl::error FLW 997 "Expected one output load in 6_final.sdc, found [llength $loads]."
+}
+puts [exec python3 [file join $script_dir views_model.py] --raw $fit/mse_${corner}_raw.lib \
+  --block $fit/block_$corner.txt --model $fit/model_$corner.txt --load $loads \
+  --max-out $views/mse_$corner.lib --min-out $views/mse_${corner}_min.lib --report $fit/fit_$corner.txt]
 
 # LAYOUT VIEWS
 # Written once, with the slow corner.

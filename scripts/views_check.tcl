@@ -22,6 +22,10 @@ set reserved_every {M6 8 M7 4}
 set model_tolerance 10.0
 # Hand-off SDC against block: the same netlist and parasitics, with the reference arrivals written to 1 fs.
 set netlist_tolerance 0.5
+# The model is fitted to the block at the hand-off SDC's 10 fF output load, so every view is timed again at
+# 40 fF, where the model's own load tables decide. The SPEF is read again after the new load, because OpenSTA
+# drops a port net's parasitics when its load changes after timing.
+set heavy_load 40.0
 
 proc judge {ok name measured target} {
   global misses
@@ -148,59 +152,7 @@ proc crossing_nets {} {
   return $nets
 }
 
-# PORT PATHS
-# Worst setup and hold slack of each combinational arc from an input to an output, then, with those arcs set
-# false, of each port alone. Written so that it also runs in a plain OpenSTA session.
-proc port_figures {} {
-  set figures {}
-  foreach side {max min} {
-    set ends [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay $side \
-      -group_path_count 10000 -endpoint_path_count 10000 -unique_paths_to_endpoint]
-    if {[llength $ends] >= 10000} {
-      error "more than 10000 combinational paths from inputs to outputs"
-    }
-    foreach end $ends {
-      set key [list arc [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] $side]
-      set slack [get_property $end slack]
-      if {![dict exists $figures $key] || $slack < [dict get $figures $key]} {
-        dict set figures $key $slack
-      }
-    }
-  }
-  foreach key [dict keys $figures] {
-    set_false_path -from [get_ports [lindex $key 1]] -to [get_ports [lindex $key 2]]
-  }
-  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    foreach side {max min} {
-      set slack [get_property $port slack_$side]
-      if {![string is double -strict $slack] || abs($slack) > 1e20} {
-        set slack none
-      }
-      dict set figures [list port [get_full_name $port] - $side] $slack
-    }
-  }
-  return $figures
-}
-
-proc write_figures {figures file_name} {
-  set channel [open $file_name w]
-  dict for {key slack} $figures {
-    puts $channel [list {*}$key $slack]
-  }
-  close $channel
-}
-
-proc read_figures {file_name} {
-  set figures {}
-  set channel [open $file_name]
-  foreach line [split [read $channel] "\n"] {
-    if {[llength $line] == 5} {
-      dict set figures [lrange $line 0 3] [lindex $line 4]
-    }
-  }
-  close $channel
-  return $figures
-}
+source [file join [file dirname [info script]] port_figures.tcl]
 
 switch $step {
   layout {
@@ -511,7 +463,10 @@ switch $step {
     read_db $::env(RESULTS_DIR)/6_final.odb
     read_sdc $::env(RESULTS_DIR)/6_final.sdc
     read_spef $::env(RESULTS_DIR)/6_final.spef
-    write_figures [port_figures] $work/block_$corner.txt
+    set figures [port_figures ""]
+    set_load -pin_load $heavy_load [all_outputs]
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+    write_figures [dict merge $figures [port_figures _heavy]] $work/block_$corner.txt
     puts "views check: port paths of 6_final.odb at the $corner corner in $work/block_$corner.txt"
     finish
   }
@@ -525,11 +480,14 @@ switch $step {
     foreach library $libraries {
       read_liberty $library
     }
-    read_liberty $views/mse_$corner.lib
+    read_liberty -max $views/mse_$corner.lib
+    read_liberty -min $views/mse_${corner}_min.lib
     read_top $lef_file
     set handoff_sdc $views/mse_handoff_$corner.sdc
     read_sdc $handoff_sdc
-    write_figures [port_figures] $work/model_$corner.txt
+    set figures [port_figures ""]
+    set_load -pin_load $heavy_load [all_outputs]
+    write_figures [dict merge $figures [port_figures _heavy]] $work/model_$corner.txt
 
     # HAND-OFF SDC IN PLAIN OPENSTA
     # The session reads the netlist, its parasitics and the hand-off SDC with nothing sourced; its script is
@@ -546,7 +504,10 @@ switch $step {
     foreach name {port_figures write_figures} {
       puts $channel [list proc $name [info args $name] [info body $name]]
     }
-    puts $channel "write_figures \[port_figures\] [list $work/netlist_$corner.txt]"
+    puts $channel "set figures \[port_figures {}\]"
+    puts $channel "set_load -pin_load $heavy_load \[all_outputs\]"
+    puts $channel [list read_spef $views/mse.spef]
+    puts $channel "write_figures \[dict merge \$figures \[port_figures _heavy\]\] [list $work/netlist_$corner.txt]"
     close $channel
     file delete $work/netlist_$corner.txt
     set status [catch {exec sta -no_init -no_splash -exit $session > $work/netlist_$corner.log 2>@1} message]
@@ -572,10 +533,13 @@ switch $step {
     foreach name {block model netlist} {
       dict for {key slack} [dict get $tables $name] {
         lassign $key kind from to side
-        if {$kind eq "arc"} {
+        if {[string match arc* $kind]} {
           set row "$from -> $to"
         } else {
           set row [regsub {\[\d+\]$} $from {[*]}]
+        }
+        if {[string match *_heavy $kind]} {
+          append row " at [format %.0f $heavy_load] fF"
         }
         dict set rows $row $key 1
       }

@@ -31,8 +31,8 @@ outline are frozen at commit 10d7708: core 288.738 x 169.830 um, die
 
 Closed: every sign-off check on r11; scan shift, four-state reset and the
 clock report's limits; the rebuild from committed files; three of the five
-surviving mutants, proved equivalent. Open: trunk wiring below M6 and the
-timing models of the hand-off views (both in signoff/pending), the clock
+surviving mutants, proved equivalent. Open: trunk wiring below M6 (in
+signoff/pending), the clock
 design targets of 335 ps and 70 ps, two survivors that the specification
 cannot fail, a clean run of the latest commit, and release 1.0 (see Open
 items).
@@ -88,11 +88,6 @@ LEF), run on r11's final database.
 - On r11 (b30be55), core_clk insertion delay meets its limit by 1.3 ps
   (348.7 ps) and skew by 8.6 ps (71.4 ps). The specification sets design targets of 335 ps and 70 ps,
   which the tree does not meet yet; hold is +5.0 ps at the fast corner.
-- The Liberty timing models miss the view check's 10 ps tolerance on 12 of 17
-  port rows at each corner on r10's views, written and checked with the
-  scripts of 5f1f78c (no derate, no minimum clock-to-output, bounded
-  reset arcs), so `make views` fails; the top should time the ports flat from
-  the netlist and SPEF until they are corrected (doc/integration.rst).
 - The DRC deck ran on 108 of the die's 540 windows on r11; the others were
   not checked.
 - Two of the five mutants that the bench leaves alive, lane 1's descriptor
@@ -136,11 +131,12 @@ on extracted parasitics and routes again only the nets that it touched.
 (`make -k checks`: yield rules, scan shift, four-state reset, clock report),
 `make trunk-trial` routes a run's clock trunk nets alone with the changes
 that TRUNK_TRIAL names (runs/trunk-trials.rst), and
-`make views` writes the hand-off views (GDS, abstract LEF, a timing model and
-a hand-off SDC per corner, netlist, SPEF, SDC and status.txt with the
-sign-off verdict and yield-rule counts) to build/NAME/views and checks them
-as a top would read them (scripts/views_check.tcl; `make views-bad` runs that
-check on three damaged abstracts). `make unit-image` and `make
+`make views` writes the hand-off views (GDS, abstract LEF, max and min
+timing models fitted to the block's port timing and a hand-off SDC per corner,
+netlist, SPEF, SDC and status.txt with the sign-off verdict and yield-rule
+counts) to build/NAME/views and checks them as a top would read them
+(scripts/views_check.tcl; `make views-bad` runs that check on three damaged
+abstracts and an unfitted model). `make unit-image` and `make
 integration-figures` make the README's picture and the integration notes'
 figures from a run's final database. `make checks-bad
 FLOW_RUN=NAME` runs every own check on damaged copies of that run, made by the
