@@ -143,9 +143,10 @@ built. Each row names the run or test that covers it.
        +5.0 ps, so a change of the netlist or tree can miss either.
      - moderate
      - Design targets of 335 ps and 70 ps are set in the specification, with
-       the sinks that set the insertion delay. The tree does not meet them
-       yet.
-     - clock report on r11
+       the sinks that set the insertion delay. The routed tree does not meet
+       them. Of five clock-tree trials at global route, the best predicts
+       323.5 ps and 62.6 ps, not yet routed or in the flow.
+     - clock report on r12, runs/clock-trials.rst
    * - Five mutants survived the bench on reasoning alone.
      - minor
      - Three are proved equivalent at the smallest scope whose outputs do not

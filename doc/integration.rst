@@ -4,13 +4,14 @@ Integration notes
 ``mse`` is one flat hardened block, 292.410 x 171.990 um (die), with its seven
 SRAMs inside. These notes are for the SoC floorplan and timing owners.
 
-Every figure in these notes is of run r11, the clean rebuild of commit
-b30be55 by ``make signoff`` from an empty build folder (run record "r11: clean
-rebuild"), unless a row names another source. Its final database is identical
-to that of r10, the earlier signed-off layout. Figures marked "script" come
-from ``make integration-figures FLOW_RUN=r11`` (scripts/integration_figures.tcl),
-which reads the run's final database, SPEF and SDC, times one corner per
-OpenROAD session and writes build/integration-r11/integration_figures_r11.txt.
+Every figure in these notes is of run r12, the release run of commit
+0bf0af2 by ``make signoff`` from an empty build folder (run record "r12:
+release run"), unless a row names another source. Its final database is
+identical to those of r11 and r10, the earlier signed-off layouts. Figures
+marked "script" come from ``make integration-figures FLOW_RUN=r12``
+(scripts/integration_figures.tcl), which reads the run's final database, SPEF
+and SDC, times one corner per OpenROAD session and writes
+build/integration-r12/integration_figures_r12.txt.
 It takes about four minutes on two threads.
 
 Views
@@ -153,7 +154,7 @@ path. The arrivals below count from the block's clock pin, with the driver
 model on the clock port included. The earliest is the early (hold) arrival and the latest
 the late (setup) arrival, both with the 5% derates.
 
-.. list-table:: Clock arrival at the port registers (r11, script)
+.. list-table:: Clock arrival at the port registers (r12, script)
    :header-rows: 1
 
    * - clock
@@ -188,7 +189,7 @@ the late (setup) arrival, both with the 5% derates.
      - 154.2 ps
 
 Sign-off reports the mean clock arrival at the port registers in its own
-terms (r10): core_clk 319 ps slow, 247 ps typical and 209 ps fast, fabric_clk
+terms (r12): core_clk 319 ps slow, 247 ps typical and 209 ps fast, fabric_clk
 214 ps, 169 ps and 144 ps. Port-register skew is 29.3 ps at the slow corner
 against 45.5 ps allowed (sign-off).
 
@@ -207,7 +208,7 @@ constrained or not. The SoC's 320 ps before the block, the arc and its
 360 ps after the block must fit one 909 ps core cycle. The arc below is taken
 from pin to pin, so the driver into s_csi_tlast belongs to the 320 ps.
 
-.. list-table:: s_csi arc to s_csi_tready (r11, script)
+.. list-table:: s_csi arc to s_csi_tready (r12, script)
    :header-rows: 1
 
    * - from
@@ -284,7 +285,7 @@ stacks reach the M1 and M2 cell rails and the SRAMs' M4 pins. Below M8 there
 are no supply straps, only the rails and the stacks. Positions are strap
 centres from the die origin.
 
-.. list-table:: Supply straps (r11, script)
+.. list-table:: Supply straps (r12, script)
    :header-rows: 1
 
    * - net
@@ -357,7 +358,7 @@ OpenROAD's global router merges all obstructions of a block on one layer into
 one box, so an OpenROAD top must enter the M6 and M7 obstructions as top-level
 blockages for global routing, as the view check does.
 
-.. list-table:: Reserved tracks (r11, script)
+.. list-table:: Reserved tracks (r12, script)
    :header-rows: 1
 
    * - layer
@@ -376,7 +377,7 @@ blockages for global routing, as the view check does.
 Yield rule counts
 -----------------
 
-.. list-table:: Own yield-rule check on r11's routed database
+.. list-table:: Own yield-rule check on r12's routed database
    :header-rows: 1
 
    * - rule
@@ -402,7 +403,7 @@ each scan_in through buffers, inverters and SI pins to its scan_out. Chains 0
 to 14 return their pattern inverted, because SDFH has only QN, and chain 15
 returns it as shifted in.
 
-.. list-table:: Scan chains (r11, script)
+.. list-table:: Scan chains (r12, script)
    :header-rows: 1
 
    * - chains
@@ -427,12 +428,15 @@ Open items at hand-off
   (own clock report), 1.3 ps to spare. Skew is 71.4 ps against 80 ps. The
   specification's design targets of 335 ps and 70 ps are not met yet.
 - The clock trunk wiring count above is not zero.
+- The release run of the sign-off (``--release``) fails on the RTL match,
+  because it finds no partner for registers whose names synthesis changed
+  (release note, Open items). The plain sign-off passes.
 - The s_csi arc leaves 51 ps of the core cycle at the slow corner, and the
   timer's setup slack on it is 24.1 ps.
 - The timing models follow the block's port timing within the view check's
   10 ps at 10 fF and 40 fF on both corners. The largest difference is on the
   hold of s_csi_tready, where the min model is up to 7.4 ps optimistic at the
-  slow corner (check of r11's views with the scripts of this release).
+  slow corner (view check of r12).
 - The SoC grid's share of the IR-drop limit (1.71% per rail) has not been
   checked at the top.
 - The views have not been read into an SoC-level run.

@@ -488,6 +488,13 @@ the slot gates of the Doppler lanes' transform stages, some of them behind two
 delay buffers of 24 ps. Upsizing single trunk buffers on those paths moved the
 latest sink by 1.6 ps at most, because many branches end within a few ps of
 it, so the margin has to come from the structure of the top of the tree.
+Five trials at global route on r11's tree (``make clock-trial``) moved the
+north-east corner's loads to nearer ungated nets of the tree for clock gates,
+moved lane 1's sample-gate subtree root beside its gate and took out seven
+delay buffers chosen by how far they lower the sinks near the top. The best
+reads 25.2 ps less insertion delay and 8.8 ps less spread than r11 on the
+estimate, which predicts 323.5 ps and 62.6 ps once extracted. It has not been
+routed in detail, so the flow keeps the tree of r10.
 
 Test
 ----

@@ -209,6 +209,26 @@ does not give yet.
      - \-
      - \-
      - mutants.rst
+   * - clock-trial-*
+     - flow/clock_trial.tcl on a9cc7b8, working tree (committed with the record)
+     - global route of r11's clock tree, five trials
+     - +0.3
+     - \-
+     - +9.7 to +10.0
+     - 0
+     - \-
+     - \-
+     - clock-trials.rst
+   * - r12
+     - a9cc7b8 to the GDS, 0bf0af2 from the sign-off on, clean ``make signoff`` from an empty build folder
+     - GDS, whole sign-off (PASS), release run (FAIL on rtl), views (check passes); identical to r11
+     - +14.2
+     - 0
+     - +5.0
+     - 0
+     - 0 router violations; deck: 0 items
+     - 18,863
+     - r12.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
@@ -220,6 +240,6 @@ does not give yet.
      - \-
      - ci.rst
 
-Slacks of r4, r6eco, r7, r8, r8eco, r9, r10 and r11 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11 and r12 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of the
 latest whole sign-off in signoff.csv.

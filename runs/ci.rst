@@ -33,3 +33,35 @@ not trace why. Up to placement, the flow changed between the two only by the
 supply-stack option, whose default draws the same stacks by reading of the
 code (not run). The
 20-minute aim is not met.
+
+Where the time goes
+-------------------
+
+The stage logs of ci-f4e8e38 (build/flow of that clone) give the flow side
+stage by stage. The bench side ended after 7 minutes, during synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - synthesis
+     - 7.6
+   * - floorplan, macros, taps, grid
+     - 4.7
+   * - global placement without and with I/O
+     - 14.3
+   * - resizing
+     - 5.7
+   * - detailed placement
+     - 7.1
+   * - placement check
+     - 4.9
+   * - early sign-off
+     - 3.3
+   * - floorplan check
+     - 1.0
+
+Placement alone takes 27 minutes on 8 threads, and the three checks after it
+run one after another. The placement check runs check_placement, so the
+checks need the legal placement and cannot start from global placement.

@@ -1,0 +1,90 @@
+Release 1.0
+===========
+
+Release 1.0 of ``mse`` is commit 0bf0af2. Its layout is that of run r12, a
+clean rebuild by ``make signoff`` in a fresh clone with an empty build folder
+(runs record "r12: release run"). The design is **not signed off**: one own
+check, clock trunk wiring below M6, misses and stands in signoff/pending, and
+the release run of the sign-off fails on the RTL match.
+
+The clone was made from commit a9cc7b8 and moved to 0bf0af2 during the
+detailed route. 0bf0af2 changes the views' scripts, the view check, its
+damaged-input target, documents and signoff/pending, and no file that a flow
+stage reads, so every stage ran the release's own scripts. The sign-off, the
+own checks, the ``--release`` run and the views ran on a clean work tree at
+0bf0af2. The final database is identical to those of r11 and r10.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``make signoff FLOW_RUN=r12`` (sign-off of r12)
+     - SIGNOFF PASS, 29 checks passed, none open
+   * - own checks in ``make signoff`` (``make -k checks``)
+     - yield rules miss (trunk wiring below M6); scan shift, four-state reset and clock report pass
+   * - ``signoff run signoff/mse.toml -D run=r12 --release``
+     - SIGNOFF FAIL: 28 passed, rtl failed (3,521 registers' next states and
+       60 SRAM inputs not proved equal to the RTL; the report asks that points
+       which no register listed under ``[[retimed]]`` reaches be proved)
+   * - ``make views FLOW_RUN=r12`` with the view check
+     - all steps pass; the fitted models are within 8.8 ps of the block
+
+Yield rules
+-----------
+
+Counted on r12's final database by the yield-rules script of this commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - count
+   * - shapes on reserved M6 and M7 tracks
+     - 0
+   * - unpadded cells with five or more signal pins
+     - 0
+   * - clock trunk wiring below M6 outside pin access
+     - 2,408 wires, 1,089.1 um (target 0, in signoff/pending)
+
+Views
+-----
+
+``make views FLOW_RUN=r12`` writes the hand-off views to build/r12/views:
+mse.gds, mse.lef, mse.v, mse.spef, mse.sdc, the max and min timing models
+mse_slow.lib, mse_slow_min.lib, mse_fast.lib and mse_fast_min.lib, the
+hand-off SDCs mse_handoff_slow.sdc and mse_handoff_fast.sdc, and status.txt
+with the sign-off verdict and the three yield-rule counts. The view check
+passed every step at both corners, with the fitted models within 8.8 ps of
+the block, and ``make views-bad FLOW_RUN=r12`` caught all four damaged views.
+The integration notes describe each view and how a top reads it.
+
+Open items
+----------
+
+- The release bar on the RTL match: synthesis renames, re-encodes or removes
+  registers (the ``issued`` counters, the hop scheduler's state, the window's
+  low partial-sum bits among them), so those registers have no partner by
+  name. The plain sign-off passed with 100 of 63,974 compare points on random
+  runs, and the release run left 3,512 registers unmatched. The registers
+  must be listed under ``[[retimed]]`` with that reason, or keep their names
+  through synthesis (runs/r12.rst, Release verdict).
+- Clock trunk wiring below M6: 2,408 wires (1,089.1 um) outside pin access,
+  of which 674 are M5 steps between M6 tracks, 1,466 landing jogs of pin via
+  stacks and 268 runs on M2 to M5. The detailed router does not hold a net to
+  the layers of its global route and has no per-net layer range. Three
+  attempts left between 982 and 2,395 wires (runs/trunk-trials.rst).
+- core_clk insertion delay 348.7 ps and skew 71.4 ps meet the limits of
+  350 ps and 80 ps but not the design targets of 335 ps and 70 ps, and hold
+  is +5.0 ps. The best clock-tree trial predicts 323.5 ps and 62.6 ps from
+  the global route's estimate, without a routed check
+  (runs/clock-trials.rst).
+- The DRC deck ran on 108 of the die's 540 windows.
+- Two mutant survivors delay a pass start or some reads by amounts that the
+  specification does not bound (runs/mutants.rst).
+- The timing models are fitted at the hand-off SDC's input drivers, and their
+  constraint arcs do not follow a slower input slew.
+- The views have not been read into an SoC-level run.

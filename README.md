@@ -8,9 +8,9 @@ product of each antenna with a reference antenna, sums tones into 64 groups
 keeps a 36-packet history in six SRAMs and sends a 32-bin Doppler spectrum of
 every stream once per hop on a second AXI4-Stream in the fabric clock domain.
 
-![units of the routed block](runs/r11/units.png)
+![units of the routed block](runs/r12/units.png)
 
-The routed block of run r11, cells coloured by unit, with the seven SRAMs
+The routed block of run r12, cells coloured by unit, with the seven SRAMs
 outlined: the six history banks in three facing pairs along the north edge,
 the background SRAM on the west side, the conj lanes and CSI input in the
 south-west by the s_csi pin strip, the two Doppler lanes in the middle and
@@ -19,31 +19,32 @@ m_spec pin strip. Clocks, resets and scan enter on the west edge.
 
 ## Status
 
-The design is **not signed off**. Run r11, a clean `make signoff` of commit
-b30be55 from an empty build folder, ended its whole sign-off in SIGNOFF PASS
-(29 checks passed, none open). Its placement,
-clock tree, route and final database are identical to those of r10, from
-which the earlier figures came (runs/r11.rst). One own check misses: clock
-trunk wiring below M6 (yield rules), which stands in signoff/pending with its
-figure and cause after three attempts (runs/trunk-trials.rst). The RTL and the
-outline are frozen at commit 10d7708: core 288.738 x 169.830 um, die
-292.410 x 171.990 um (die_area_um2 50,291.6).
+Release 1.0 is commit 0bf0af2 (doc/release.rst). The design is **not signed
+off**. Run r12, a clean `make signoff` from an empty build folder in a fresh
+clone (runs/r12.rst), ended its whole sign-off in SIGNOFF PASS (29 checks
+passed, none open), and its final database is identical to those of r11 and
+r10. One own check misses: clock trunk wiring below M6 (yield rules), which
+stands in signoff/pending with its figure and cause after three attempts
+(runs/trunk-trials.rst). `signoff run --release` on r12 failed on the RTL
+match alone: it found no partner for registers whose names synthesis
+changed, which the plain sign-off matches, and asks that they be proved. The RTL and the outline are frozen at commit 10d7708: core
+288.738 x 169.830 um, die 292.410 x 171.990 um (die_area_um2 50,291.6).
 
-Closed: every sign-off check on r11; scan shift, four-state reset and the
-clock report's limits; the rebuild from committed files; three of the five
-surviving mutants, proved equivalent. Open: trunk wiring below M6 (in
-signoff/pending), the clock
-design targets of 335 ps and 70 ps, two survivors that the specification
-cannot fail, a clean run of the latest commit, and release 1.0 (see Open
-items).
+Closed: every sign-off check on r12; scan shift, four-state reset and the
+clock report's limits; the rebuild from committed files; hand-off views whose
+timing models follow the block within 10 ps (view check of r12); three of the
+five surviving mutants, proved equivalent. Open: trunk wiring below M6, the
+release bar on the RTL match, the clock design targets of 335 ps and 70 ps,
+two survivors that the specification cannot fail, DRC on all windows, and
+the CI time (see Open items).
 
 ## Targets and results
 
-All figures are from run r11 (commit b30be55): sign-off figures from
-`signoff run signoff/mse.toml -D run=r11` in `make signoff`, own checks from
-`make checks` of the same run, except where a row says otherwise.
+All figures are from run r12 (release commit 0bf0af2): sign-off figures
+from `signoff run signoff/mse.toml -D run=r12` in `make signoff`, own checks
+from `make -k checks` of the same run, except where a row says otherwise.
 
-| target | limit | measured on r11 | source |
+| target | limit | measured on r12 | source |
 |---|---|---|---|
 | core clock, setup | 909 ps at the slow corner, 5% OCV | met, +14.2 ps | sign-off |
 | fabric clock, setup | 1,333 ps | met | sign-off |
@@ -59,7 +60,7 @@ All figures are from run r11 (commit b30be55): sign-off figures from
 | IR drop | 2.5% per rail | 0.79% (5.6 mV) | sign-off |
 | DRC, LVS, routing | clean | clean (DRC deck on 108 of 540 windows) | sign-off |
 | slew and capacitance | Liberty's limits | met | sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,408 wires (1,089.1 um, miss) | yield-rules script of cd93578 on r11's database |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,408 wires (1,089.1 um, miss) | yield rules |
 | scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | four-state run of the RTL |
 | equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
@@ -68,27 +69,35 @@ All figures are from run r11 (commit b30be55): sign-off figures from
 | instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,590 placed, 119,206 at synthesis | sign-off |
 | power on the workload | none set | 88.9 mW | sign-off |
 
-The clean run's own yield-rules check, from the scripts of b30be55, still
-counted pin access as 1 um round a pin and read 929 wires; the row above is
-the yield-rules script of cd93578 (pin access derived from the technology
-LEF), run on r11's final database.
-
 ## Open items
 
+- `signoff run --release` on r12 failed the RTL match: 3,521 registers' next
+  states and 60 SRAM inputs were not proved equal to the RTL. Synthesis
+  renames, re-encodes or removes registers (the `issued` counters, the hop
+  scheduler's state, the window's low partial-sum bits among them), so those
+  registers have no partner by name. The plain sign-off
+  passed with 100 compare points on random runs; the release run left 3,512
+  registers unmatched and asks that points which no register listed under
+  `[[retimed]]` reaches be proved (runs/r12.rst).
 - Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,408 wires
-  (1,089.1 um) on r11 (b30be55, counted with the script of cd93578). Pin access is now derived from the technology LEF
+  (1,089.1 um) on r12. Pin access is derived from the technology LEF
   (doc/plan.rst, Floorplan), and each wire is counted by cause: 674 M5 steps
   between M6 tracks, 1,466 landing jogs of pin via stacks, 268 runs. The
   detailed router does not hold a net to its M6-M7 global route and has no
   per-net layer range. Of three attempts on r10's trunk nets routed alone
-  (trunk-trial runs, 8cde066),
-  closing M2 to M5 outside the pin-access windows left the fewest (982), and
-  it is not yet a flow, because the trunk wiring would have to be held while
-  the other nets route.
-- On r11 (b30be55), core_clk insertion delay meets its limit by 1.3 ps
-  (348.7 ps) and skew by 8.6 ps (71.4 ps). The specification sets design targets of 335 ps and 70 ps,
-  which the tree does not meet yet; hold is +5.0 ps at the fast corner.
-- The DRC deck ran on 108 of the die's 540 windows on r11; the others were
+  (trunk-trial runs, 8cde066), closing M2 to M5 outside the pin-access
+  windows left the fewest (982), and it is not yet a flow, because the trunk
+  wiring would have to be held while the other nets route.
+- On r12, core_clk insertion delay meets its limit by 1.3 ps (348.7 ps) and
+  skew by 8.6 ps (71.4 ps). The specification sets design targets of 335 ps
+  and 70 ps, which the routed tree does not meet; hold is +5.0 ps at the fast
+  corner. Of five clock-tree trials at global route on r11's tree
+  (runs/clock-trials.rst, `make clock-trial`), the best moves the north-east
+  corner's loads to nearer ungated nets, moves lane 1's sample-gate subtree
+  beside its gate and takes out seven delay buffers; it predicts 323.5 ps and
+  62.6 ps once extracted, from r11's estimate-to-extraction difference. It
+  was not routed in detail or extracted, and it is not part of the flow.
+- The DRC deck ran on 108 of the die's 540 windows on r12; the others were
   not checked.
 - Two of the five mutants that the bench leaves alive, lane 1's descriptor
   count and the hop scheduler's c0_local load, are not equivalent to the
@@ -96,14 +105,15 @@ LEF), run on r11's final database.
   4 cycles, which the specification does not bound, so no bench check can
   fail them. The other three are proved equivalent (run proofs-r1 of
   `make mutant-proofs`, scripts as committed in b60b7d5, runs/mutants.rst).
-- A probe outside the bench (not kept), with packet N following a short packet N-1 within a few cycles,
-  far below the rated 1,000-cycle spacing, read latency_cycles 128 against
-  the 60-cycle budget, which the specification states for the rated spacing.
+- A probe outside the bench (not kept), with packet N following a short
+  packet N-1 within a few cycles, far below the rated 1,000-cycle spacing,
+  read latency_cycles 128 against the 60-cycle budget, which the
+  specification states for the rated spacing.
 - CI took 48.7 minutes in the last local test (f4e8e38), against the
-  20-minute aim; synthesis and placement set the time, and running the bench
-  beside them did not shorten it.
-- The hand-off views have been written and checked for r10, whose database
-  r11 repeats, and not yet from r11's own run folder.
+  20-minute aim. Placement takes 27 of them on 8 threads (runs/ci.rst).
+- The timing models are fitted at the hand-off SDC's BUFx4 input drivers;
+  their constraint arcs are scalars and do not follow a slower input slew
+  (doc/integration.rst, Views).
 
 ## Using it
 
@@ -130,7 +140,9 @@ on extracted parasitics and routes again only the nets that it touched.
 `make signoff` runs the whole sign-off on that run and then every own check
 (`make -k checks`: yield rules, scan shift, four-state reset, clock report),
 `make trunk-trial` routes a run's clock trunk nets alone with the changes
-that TRUNK_TRIAL names (runs/trunk-trials.rst), and
+that TRUNK_TRIAL names (runs/trunk-trials.rst), `make clock-trial` runs a
+run's global-route stage again with the clock-tree changes that CLOCK_TRIAL
+names (runs/clock-trials.rst), and
 `make views` writes the hand-off views (GDS, abstract LEF, max and min
 timing models fitted to the block's port timing and a hand-off SDC per corner,
 netlist, SPEF, SDC and status.txt with the sign-off verdict and yield-rule
