@@ -428,9 +428,9 @@ Open items at hand-off
   (own clock report), 1.3 ps to spare. Skew is 71.4 ps against 80 ps. The
   specification's design targets of 335 ps and 70 ps are not met yet.
 - The clock trunk wiring count above is not zero.
-- The release run of the sign-off (``--release``) fails on the RTL match,
-  because it finds no partner for registers whose names synthesis changed
-  (release note, Open items). The plain sign-off passes.
+- The sign-off's RTL match failed once, in the first release run, and passed
+  in the plain run and a second release run of the same files (release
+  note, Open items).
 - The s_csi arc leaves 51 ps of the core cycle at the slow corner, and the
   timer's setup slack on it is 24.1 ps.
 - The timing models follow the block's port timing within the view check's

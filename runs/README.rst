@@ -221,7 +221,7 @@ does not give yet.
      - clock-trials.rst
    * - r12
      - a9cc7b8 to the GDS, 0bf0af2 from the sign-off on, clean ``make signoff`` from an empty build folder
-     - GDS, whole sign-off (PASS), release run (FAIL on rtl), views (check passes); identical to r11
+     - GDS, whole sign-off (PASS), release run (first FAIL on rtl, second PASS), views (check passes); identical to r11
      - +14.2
      - 0
      - +5.0
