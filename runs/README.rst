@@ -219,6 +219,16 @@ does not give yet.
      - \-
      - \-
      - clock-trials.rst
+   * - views-r11 tries 1 to 6
+     - views scripts of the working tree, committed in 0bf0af2
+     - hand-off views and view check of r11's database (tries 1 to 5 miss)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - views-fit.rst
    * - r12
      - a9cc7b8 to the GDS, 0bf0af2 from the sign-off on, clean ``make signoff`` from an empty build folder
      - GDS, whole sign-off (PASS), release run (first FAIL on rtl, second PASS), views (check passes); identical to r11
