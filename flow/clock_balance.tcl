@@ -219,22 +219,19 @@ if {[llength $gates] > 0 && $fast ne "NULL"} {
   }
 }
 
-# DELAY BUFFERS
-# Each delay buffer of core_clk's tree, with the sinks behind it (through buffers, inverters and clock gates)
-# and its own delay, by which taking it out would bring them earlier at best. (Taking out the root buffer of a
-# gate's subtree, so that the gate drove the next level itself, was tried on r8's tree as well: the sinks
-# behind clkbuf_0_g_lane[1].u_lane/u_window/sample_clk came 8 ps later, since ICGx1 drives weakly.)
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match *delaybuf_*_core_clk [$inst getName]] || ![tree_buffer $inst]} {
-    continue
+# The register clock pins and SRAM clock pins that a tree cell (buffer or clock gate) drives through buffers,
+# inverters and clock gates.
+proc sinks_below {inst arrivals} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set queue [list [[$inst findITerm GCLK] getNet]]
+  } else {
+    set queue [list [[$inst findITerm Y] getNet]]
   }
-  set behind {}
-  set queue [list [[$inst findITerm Y] getNet]]
+  set found {}
   set seen {}
   while {[llength $queue]} {
     set queue [lassign $queue net]
-    if {[dict exists $seen $net]} {
+    if {$net eq "NULL" || [dict exists $seen $net]} {
       continue
     }
     dict set seen $net 1
@@ -250,10 +247,24 @@ foreach inst [$block getInsts] {
           lappend queue [[$load findITerm GCLK] getNet]
         }
       } elseif {[dict exists $arrivals $iterm]} {
-        lappend behind $iterm
+        lappend found $iterm
       }
     }
   }
+  return $found
+}
+
+# DELAY BUFFERS
+# Each delay buffer of core_clk's tree, with the sinks behind it (through buffers, inverters and clock gates)
+# and its own delay, by which taking it out would bring them earlier at best. (Taking out the root buffer of a
+# gate's subtree, so that the gate drove the next level itself, was tried on r8's tree as well: the sinks
+# behind clkbuf_0_g_lane[1].u_lane/u_window/sample_clk came 8 ps later, since ICGx1 drives weakly.)
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match *delaybuf_*_core_clk [$inst getName]] || ![tree_buffer $inst]} {
+    continue
+  }
+  set behind [sinks_below $inst $arrivals]
   set delay [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] -
                    [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
   if {[llength $behind] > 0} {

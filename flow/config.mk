@@ -77,6 +77,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
 # GLOBAL ROUTE
+# After the clock balance step, the stage refines the tree with the changes of trial 4 on r11's tree
+# (runs/clock-trials.rst): loads of the north-east corner onto nearer ungated nets, drivers to the middle of
+# their loads and BUFx24 drivers where they gain, gated subtree roots beside their gates, and delay buffers
+# taken out by the excess of the sinks near the latest. make clock-trial gives another list.
+export MSE_CLOCK_REFINE     ?= parents centres drivers gates excess
 export PRE_GLOBAL_ROUTE_TCL  = $(MSE_PROJECT_DIR)/flow/global_route_stage.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MSE_PROJECT_DIR)/flow/global_route_report.tcl
 

@@ -71,7 +71,7 @@ grt: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route_stage.tcl $(FLOW_DIR)/global_route_setup.tcl \
 		$(FLOW_DIR)/global_route_report.tcl $(FLOW_DIR)/routing_layers.tcl $(FLOW_DIR)/clock_balance.tcl \
-		$(FLOW_DIR)/clock_nets.tcl
+		$(FLOW_DIR)/clock_refine.tcl $(FLOW_DIR)/clock_nets.tcl
 	$(ORFS) do-5_1_grt
 
 $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
@@ -176,9 +176,9 @@ flow-clean:
 
 # CLOCK TREE TRIALS
 # Runs the global-route stage of a run again, on a copy of its clock tree, with the clock changes that
-# CLOCK_TRIAL lists (see flow/clock_trial.tcl), in its own folder, then the clock report on the result
-# (make clock-trial FLOW_RUN=r11 CLOCK_TRIAL="parents centres drivers gates excess"). An empty list runs the
-# flow's own stage.
+# CLOCK_TRIAL lists (see flow/clock_refine.tcl) in place of the flow's own list, in its own folder, then the
+# clock report on the result (make clock-trial FLOW_RUN=r11 CLOCK_TRIAL="parents gates takeout"). An empty list
+# runs the stage with the balance step alone, as the flow ran before the refinement went in.
 CLOCK_TRIAL         ?=
 CLOCK_TRIAL_NAME     = clock-trial-$(subst $(eval) ,-,$(or $(strip $(CLOCK_TRIAL)),reference))
 CLOCK_TRIAL_WORK    ?= $(PROJECT_DIR)/build/$(CLOCK_TRIAL_NAME)
@@ -189,8 +189,8 @@ CLOCK_TRIAL_RESULTS  = $(CLOCK_TRIAL_WORK)/results/asap7/mse/base
 clock-trial:
 	mkdir -p $(CLOCK_TRIAL_RESULTS)
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(CLOCK_TRIAL_RESULTS)/
-	$(ORFS) WORK_HOME=$(CLOCK_TRIAL_WORK) NUM_CORES=$(CLOCK_TRIAL_CORES) CLOCK_TRIAL='$(CLOCK_TRIAL)' \
-	  PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/clock_trial.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/clock_trial.tcl do-5_1_grt
+	$(ORFS) WORK_HOME=$(CLOCK_TRIAL_WORK) NUM_CORES=$(CLOCK_TRIAL_CORES) MSE_CLOCK_REFINE='$(CLOCK_TRIAL)' \
+	  POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/clock_trial.tcl do-5_1_grt
 	-$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(CLOCK_TRIAL_RESULTS)/5_1_grt.odb \
 	  CHECK_WORK=$(CLOCK_TRIAL_WORK)
 	grep -E 'FLW-(100[3-7]|10[2-4][0-9])|^CLOCK TRIAL|hold buffers\.|^Total +[0-9]+ +[0-9]+' \
