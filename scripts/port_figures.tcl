@@ -43,6 +43,23 @@ proc port_figures {suffix} {
   return $figures
 }
 
+# PORT PATHS BY OUTPUT LOAD
+# Port figures at the SDC's output load, then at each of the loads on every output. The suffix is formatted with
+# the load (@%s gives @1.44), and one without a conversion, such as _heavy, stays as it is. The SPEF, where the
+# session has one, is read again after each new load, because OpenSTA drops a port net's parasitics when its
+# load changes after timing.
+proc load_figures {loads suffix spef_file} {
+  set figures [port_figures ""]
+  foreach load $loads {
+    set_load -pin_load $load [all_outputs]
+    if {$spef_file ne ""} {
+      read_spef $spef_file
+    }
+    set figures [dict merge $figures [port_figures [format $suffix $load]]]
+  }
+  return $figures
+}
+
 proc write_figures {figures file_name} {
   set channel [open $file_name w]
   dict for {key slack} $figures {
@@ -61,4 +78,35 @@ proc read_figures {file_name} {
   }
   close $channel
   return $figures
+}
+
+# FINAL DATABASE
+proc read_final_block {corner} {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_sdc $::env(RESULTS_DIR)/6_final.sdc
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
+
+# PLAIN OPENSTA SESSION
+# A script for sta alone that reads a netlist and its SDC and writes its port figures by load. The procedures
+# go in as text after the SDC, so that the SDC is read with nothing sourced or defined.
+proc write_sta_session {session libraries netlist top spef_file sdc_file loads suffix figures_file} {
+  set channel [open $session w]
+  foreach library $libraries {
+    puts $channel [list read_liberty $library]
+  }
+  puts $channel [list read_verilog $netlist]
+  puts $channel [list link_design $top]
+  if {$spef_file ne ""} {
+    puts $channel [list read_spef $spef_file]
+  }
+  puts $channel [list read_sdc $sdc_file]
+  foreach name {port_figures load_figures write_figures} {
+    puts $channel [list proc $name [info args $name] [info body $name]]
+  }
+  puts $channel "write_figures \[[list load_figures $loads $suffix $spef_file]\] [list $figures_file]"
+  close $channel
 }

@@ -157,24 +157,8 @@ puts "views: $handoff_sdc"
 # block as views_block.tcl timed it (views_model.py).
 source [file join $script_dir port_figures.tcl]
 set session $fit/model_$corner.tcl
-set channel [open $session w]
-foreach library $::env([string toupper $corner]_LIB_FILES) {
-  puts $channel [list read_liberty $library]
-}
-puts $channel [list read_liberty $fit/mse_${corner}_raw.lib]
-puts $channel [list read_verilog [file join $script_dir views_top.v]]
-puts $channel "link_design mse_top"
-puts $channel [list read_sdc $handoff_sdc]
-foreach name {port_figures write_figures} {
-  puts $channel [list proc $name [info args $name] [info body $name]]
-}
-puts $channel "set figures \[port_figures {}\]"
-foreach load $fit_loads {
-  puts $channel "set_load -pin_load $load \[all_outputs\]"
-  puts $channel "set figures \[dict merge \$figures \[port_figures @$load\]\]"
-}
-puts $channel "write_figures \$figures [list $fit/model_$corner.txt]"
-close $channel
+write_sta_session $session [concat $::env([string toupper $corner]_LIB_FILES) [list $fit/mse_${corner}_raw.lib]] \
+  [file join $script_dir views_top.v] mse_top "" $handoff_sdc $fit_loads @%s $fit/model_$corner.txt
 file delete $fit/model_$corner.txt
 exec sta -no_init -no_splash -exit $session > $fit/model_$corner.log 2>@1
 set loads [lsort -unique [lmap head [dict keys $drivers] {

@@ -23,8 +23,7 @@ set model_tolerance 10.0
 # Hand-off SDC against block: the same netlist and parasitics, with the reference arrivals written to 1 fs.
 set netlist_tolerance 0.5
 # The model is fitted to the block at the hand-off SDC's 10 fF output load, so every view is timed again at
-# 40 fF, where the model's own load tables decide. The SPEF is read again after the new load, because OpenSTA
-# drops a port net's parasitics when its load changes after timing.
+# 40 fF, where the model's own load tables decide.
 set heavy_load 40.0
 
 proc judge {ok name measured target} {
@@ -457,16 +456,8 @@ switch $step {
   block {
     # BLOCK'S OWN TIMING
     set corner $::env(VIEWS_CORNER)
-    foreach library $::env([string toupper $corner]_LIB_FILES) {
-      read_liberty $library
-    }
-    read_db $::env(RESULTS_DIR)/6_final.odb
-    read_sdc $::env(RESULTS_DIR)/6_final.sdc
-    read_spef $::env(RESULTS_DIR)/6_final.spef
-    set figures [port_figures ""]
-    set_load -pin_load $heavy_load [all_outputs]
-    read_spef $::env(RESULTS_DIR)/6_final.spef
-    write_figures [dict merge $figures [port_figures _heavy]] $work/block_$corner.txt
+    read_final_block $corner
+    write_figures [load_figures [list $heavy_load] _heavy $::env(RESULTS_DIR)/6_final.spef] $work/block_$corner.txt
     puts "views check: port paths of 6_final.odb at the $corner corner in $work/block_$corner.txt"
     finish
   }
@@ -485,30 +476,14 @@ switch $step {
     read_top $lef_file
     set handoff_sdc $views/mse_handoff_$corner.sdc
     read_sdc $handoff_sdc
-    set figures [port_figures ""]
-    set_load -pin_load $heavy_load [all_outputs]
-    write_figures [dict merge $figures [port_figures _heavy]] $work/model_$corner.txt
+    write_figures [load_figures [list $heavy_load] _heavy ""] $work/model_$corner.txt
 
     # HAND-OFF SDC IN PLAIN OPENSTA
     # The session reads the netlist, its parasitics and the hand-off SDC with nothing sourced; its script is
     # kept beside its log.
     set session $work/netlist_$corner.tcl
-    set channel [open $session w]
-    foreach library $libraries {
-      puts $channel [list read_liberty $library]
-    }
-    puts $channel [list read_verilog $views/mse.v]
-    puts $channel "link_design mse"
-    puts $channel [list read_spef $views/mse.spef]
-    puts $channel [list read_sdc $handoff_sdc]
-    foreach name {port_figures write_figures} {
-      puts $channel [list proc $name [info args $name] [info body $name]]
-    }
-    puts $channel "set figures \[port_figures {}\]"
-    puts $channel "set_load -pin_load $heavy_load \[all_outputs\]"
-    puts $channel [list read_spef $views/mse.spef]
-    puts $channel "write_figures \[dict merge \$figures \[port_figures _heavy\]\] [list $work/netlist_$corner.txt]"
-    close $channel
+    write_sta_session $session $libraries $views/mse.v mse $views/mse.spef $handoff_sdc [list $heavy_load] _heavy \
+      $work/netlist_$corner.txt
     file delete $work/netlist_$corner.txt
     set status [catch {exec sta -no_init -no_splash -exit $session > $work/netlist_$corner.log 2>@1} message]
     set channel [open $work/netlist_$corner.log]
