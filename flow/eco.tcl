@@ -129,7 +129,21 @@ dict for {name arrival} $late_leaves {
 # The hold margin covers the difference between this extraction and the sign-off's timing of the same routes.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
+
+# INPUT HOLD
+# This session picks the ports' reference register nearest the mean clock arrival at both corners at once,
+# where sign-off picks it at each corner alone. On r13 the two differed by more than 5 ps at the fast corner,
+# and scan_in[1] met hold here by 5 ps and missed it in sign-off by 0.1 ps. Input paths are therefore repaired
+# with their data 10 ps early, and the budgets go back afterwards.
+set early_inputs [list $core_outside $csi_inputs $core_outside $core_scan_in \
+  $fabric_outside [get_ports {m_spec_tready scan_in[15]}]]
+foreach {outside ports} $early_inputs {
+  set_input_delay {*}$outside -min -10 $ports
+}
 repair_timing -hold -hold_margin 5
+foreach {outside ports} $early_inputs {
+  set_input_delay {*}$outside -min 0 $ports
+}
 repair_timing -setup -setup_margin 0
 
 # LEGALIZATION
