@@ -43,6 +43,16 @@ proc eco_report {when} {
   report_check_types -max_slew -max_capacitance -violators
 }
 eco_extract $::env(RESULTS_DIR)/5_route_pre_eco.odb 5_4_eco_before
+
+# PORT BUDGETS
+# The budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. The
+# stage's SDC kept the one that global routing picked before the clock refinement moved the tree (on r13,
+# u_history/u_packer2/field_data[2][19], 21 ps later at the slow corner than on r12), and scan_in[1] met hold
+# here by 5 ps and missed it in sign-off by 0.1 ps. The flow SDC is read again on the extracted routes, and the
+# stage's SDC is written from it at the end.
+set ::clock_tree_built 1
+source $::env(MSE_FLOW_SDC)
+set_propagated_clock [all_clocks]
 eco_report "Before the ECO"
 
 # STATE BEFORE THE CHANGES
@@ -131,10 +141,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
 
 # INPUT HOLD
-# This session picks the ports' reference register nearest the mean clock arrival at both corners at once,
-# where sign-off picks it at each corner alone. On r13 the two differed by more than 5 ps at the fast corner,
-# and scan_in[1] met hold here by 5 ps and missed it in sign-off by 0.1 ps. Input paths are therefore repaired
-# with their data 10 ps early, and the budgets go back afterwards.
+# With both corners loaded, this session picks the reference register nearest the mean at both at once, where
+# sign-off picks it at each corner alone, and an input path's hold rests on that register alone. Input paths
+# are therefore repaired with their data 10 ps early, and the budgets go back afterwards.
 set early_inputs [list $core_outside $csi_inputs $core_outside $core_scan_in \
   $fabric_outside [get_ports {m_spec_tready scan_in[15]}]]
 foreach {outside ports} $early_inputs {
@@ -219,6 +228,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 # RESULT
 eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_after
