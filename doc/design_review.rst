@@ -143,10 +143,23 @@ built. Each row names the run or test that covers it.
        +5.0 ps, so a change of the netlist or tree can miss either.
      - moderate
      - Design targets of 335 ps and 70 ps are set in the specification, with
-       the sinks that set the insertion delay. The routed tree does not meet
-       them. Of five clock-tree trials at global route, the best predicts
-       323.5 ps and 62.6 ps, not yet routed or in the flow.
-     - clock report on r12, runs/clock-trials.rst
+       the sinks that set the insertion delay. The best of five clock-tree
+       trials at global route is now part of the global-route stage. The
+       routed tree of r13 reads 336.1 ps and 74.6 ps, 13.9 ps and 5.4 ps
+       inside the limits, and still misses both design targets.
+     - clock report on r13, runs/r13.rst, runs/clock-trials.rst
+   * - The port budgets count from a reference register that the SDC picks
+       at the mean clock arrival when it is read. The flow last read it in
+       the global-route stage, before the clock refinement, so on r13 the
+       ECO timed the ports against a register 21 ps late, and an input path
+       that met hold by 5 ps there missed it by 0.1 ps in sign-off.
+     - serious
+     - The ECO reads the flow SDC again on the extracted routes, writes the
+       stage's SDC from it, and repairs input paths for hold with their data
+       10 ps early, since it still picks at both corners at once. The
+       global-route stage's own repairs after the refinement still use the
+       old pick, which is open.
+     - sign-off of r13 (first run FAIL, rerun PASS), runs/r13.rst
    * - Five mutants survived the bench on reasoning alone.
      - minor
      - Three are proved equivalent at the smallest scope whose outputs do not

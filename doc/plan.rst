@@ -491,10 +491,17 @@ it, so the margin has to come from the structure of the top of the tree.
 Five trials at global route on r11's tree (``make clock-trial``) moved the
 north-east corner's loads to nearer ungated nets of the tree for clock gates,
 moved lane 1's sample-gate subtree root beside its gate and took out seven
-delay buffers chosen by how far they lower the sinks near the top. The best
-reads 25.2 ps less insertion delay and 8.8 ps less spread than r11 on the
-estimate, which predicts 323.5 ps and 62.6 ps once extracted. It has not been
-routed in detail, so the flow keeps the tree of r10.
+delay buffers chosen by how far they lower the sinks near the top. The
+global-route stage now makes these changes after the balance step
+(flow/clock_refine.tcl). On r13 the routed tree reads 336.1 ps of insertion
+delay and 74.6 ps of skew, so the insertion delay has 13.9 ps of margin to
+its limit and the skew 5.4 ps. Both still miss the design targets, by 1.1 ps
+and 4.6 ps. The trials had predicted 323.5 ps and 62.6 ps from r11's
+difference between the estimate and extraction, which was 28.9 ps at the
+latest sinks and 16.9 ps at the earliest. That difference came from the long
+north-east wires. Once the refinement moved those sinks, extraction read
+both ends 16.3 ps below the estimate, so at global route the spread has to be
+held to the skew target itself.
 
 Test
 ----

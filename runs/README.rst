@@ -219,6 +219,16 @@ does not give yet.
      - \-
      - \-
      - clock-trials.rst
+   * - clock-refine-r12
+     - c03d693 (clock refinement in the flow), ``make clock-trial`` on 4 threads
+     - global route of r12's clock tree with trial 4's list, as the flow now runs it
+     - +0.3
+     - \-
+     - +9.7
+     - 0
+     - \-
+     - \-
+     - clock-trials.rst
    * - views-r11 tries 1 to 6
      - views scripts of the working tree, committed in 0bf0af2
      - hand-off views and view check of r11's database (tries 1 to 5 miss)
@@ -239,6 +249,26 @@ does not give yet.
      - 0 router violations; deck: 0 items
      - 18,863
      - r12.rst
+   * - r13, first sign-off
+     - c03d693 to the detailed route, 3faf392 from the detailed route on, clean ``make signoff`` from an empty build folder
+     - GDS, sign-off stopped after 21 checks (slack FAIL: hold -0.1 ps at scan_in[1])
+     - +9.5
+     - 0
+     - -0.1
+     - 0
+     - not run
+     - \-
+     - r13.rst
+   * - r13
+     - r13's databases to the detailed route, fill, ECO and all after it at 478a6ff (``make signoff`` again in the same clone)
+     - GDS, whole sign-off (PASS), own checks (yield rules miss)
+     - +9.5
+     - 0
+     - +5.1
+     - 0
+     - 0 router violations; deck: 0 items
+     - 18,838
+     - r13.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
@@ -250,6 +280,6 @@ does not give yet.
      - \-
      - ci.rst
 
-Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11 and r12 are the sign-off's (extracted, 5% OCV); the others are the flow's.
-Bench and mutant runs are recorded in mutants.rst, and the figures of the
-latest whole sign-off in signoff.csv.
+Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11, r12 and r13 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Bench and mutant runs are recorded in mutants.rst, and the figures of r10's
+whole sign-off with ``--record`` (equal to r12's) in signoff.csv.

@@ -384,7 +384,30 @@ Unchecked and open
 * Trial 4's fast-corner hold WNS at global route (+9.7 ps) is under the
   stage's 10 ps margin, and the second reading gives +0.6 ps against r11's
   +1.7 ps.
-* Trial 4 is not part of the flow. Carrying it in means running its steps in
-  the global-route stage (or the clock balance step) and a full run to
-  sign-off, and the design targets stay unmet on the routed database until
-  then.
+* The thresholds and the order of the items were not varied once trial 4
+  went into the flow.
+
+In the flow
+-----------
+
+Trial 4's list is now the global-route stage's own (c03d693). The changes
+moved from the trial hook into flow/clock_refine.tcl, which the stage sources
+after the balance step, and ``MSE_CLOCK_REFINE`` in flow/config.mk lists them.
+``make clock-trial`` now runs the flow's own stage with its list in place of
+the flow's, and flow/clock_trial.tcl is only the report after the route. The
+sink walk of the trial became one procedure with the balance step's, and the
+two take-outs share one procedure for the range of the arrivals.
+
+To see that the move changed nothing, the stage ran again with trial 4's list
+on r12's clock-tree database, which is identical to r11's (MD5), on 4 threads
+(``make clock-trial FLOW_RUN=r12 CLOCK_TRIAL="parents centres drivers gates
+excess" CLOCK_TRIAL_WORK=build/clock-refine-r12``). Every ``FLW-10xx`` line of
+its log equals trial 4's but the one that names the list, and so do the slacks
+by corner and the 3,537 hold buffers in the database.
+
+Run r13 made the change from an empty build folder and routed it. The
+routed tree reads 336.1 ps of insertion delay and 74.6 ps of skew in the
+clock report, against the predicted 323.5 ps and 62.6 ps. Extraction read
+both ends of the spread 16.3 ps below the estimate, where r11's latest sinks
+had come 28.9 ps below it, so the calibration from r11 did not carry over
+(runs/r13.rst).

@@ -8,9 +8,9 @@ product of each antenna with a reference antenna, sums tones into 64 groups
 keeps a 36-packet history in six SRAMs and sends a 32-bin Doppler spectrum of
 every stream once per hop on a second AXI4-Stream in the fabric clock domain.
 
-![units of the routed block](runs/r12/units.png)
+![units of the routed block](runs/r13/units.png)
 
-The routed block of run r12, cells coloured by unit, with the seven SRAMs
+The routed block of run r13, cells coloured by unit, with the seven SRAMs
 outlined: the six history banks in three facing pairs along the north edge,
 the background SRAM on the west side, the conj lanes and CSI input in the
 south-west by the s_csi pin strip, the two Doppler lanes in the middle and
@@ -19,85 +19,101 @@ m_spec pin strip. Clocks, resets and scan enter on the west edge.
 
 ## Status
 
-Release 1.0 is commit 0bf0af2 (doc/release.rst). The design is **not signed
-off**. Run r12, a clean `make signoff` from an empty build folder in a fresh
-clone (runs/r12.rst), ended its whole sign-off in SIGNOFF PASS (29 checks
-passed, none open), and its final database is identical to those of r11 and
-r10. One own check misses: clock trunk wiring below M6 (yield rules), which
-stands in signoff/pending with its figure and cause after three attempts
-(runs/trunk-trials.rst). `signoff run --release` on r12 passed (29 checks) when
-run with little beside it; its first run, beside the own checks and the
-views, failed on the RTL match alone, on the same files (runs/r12.rst). The RTL and the outline are frozen at commit 10d7708: core
-288.738 x 169.830 um, die 292.410 x 171.990 um (die_area_um2 50,291.6).
+Run r13 (commit 478a6ff) is a `make signoff` from an empty build folder in
+a fresh clone, with the clock refinement of the global-route stage. Its first
+sign-off missed hold by 0.1 ps at one input port, the ECO was changed to read
+the port budgets again on the extracted routes, and `make signoff` in the
+same clone rebuilt the ECO and every stage after it (runs/r13.rst). The
+whole sign-off then ended in SIGNOFF PASS (29 checks passed, none open). One own check misses:
+clock trunk wiring below M6 (yield rules), which stands in signoff/pending
+with its figure and cause after three attempts (runs/trunk-trials.rst). The
+design is therefore **not signed off**. The RTL and the outline are frozen at
+commit 10d7708: core 288.738 x 169.830 um, die 292.410 x 171.990 um
+(die_area_um2 50,291.6).
 
-Closed: every sign-off check on r12; scan shift, four-state reset and the
-clock report's limits; the rebuild from committed files; hand-off views whose
-timing models follow the block within 10 ps (view check of r12); three of the
-five surviving mutants, proved equivalent. Open: trunk wiring below M6, an RTL
-match that failed once at the release, the clock design targets of 335 ps and 70 ps,
-two survivors that the specification cannot fail, DRC on all windows, and
-the CI time (see Open items).
+Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
+layout is that of run r12, whose views, integration notes and `--release`
+run are recorded there. No views or `--release` run have been made from r13.
+
+Closed: every sign-off check on r13; scan shift, four-state reset and the
+clock report's limits, now with 13.9 ps of insertion-delay margin (348.7 ps
+on r12, 336.1 ps on r13); the rebuild from committed files; hand-off views
+of release 1.0 whose timing models follow the block within 10 ps; three of
+the five surviving mutants, proved equivalent. Open: trunk wiring below M6,
+the clock design targets of 335 ps and 70 ps, views and a release run of
+r13, an RTL match that failed once at release 1.0, two survivors that the
+specification cannot fail, DRC on all windows, and the CI time (see Open
+items).
 
 ## Targets and results
 
-All figures are from run r12 (release commit 0bf0af2): sign-off figures
-from `signoff run signoff/mse.toml -D run=r12` in `make signoff`, own checks
-from `make -k checks` of the same run, except where a row says otherwise.
+All figures are from run r13 (commit 478a6ff): sign-off figures from
+`signoff run signoff/mse.toml -D run=r13` in `make signoff`, own checks from
+`make -k checks FLOW_RUN=r13` on the same database, except where a row says
+otherwise.
 
-| target | limit | measured on r12 | source |
+| target | limit | measured on r13 | source |
 |---|---|---|---|
-| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +14.2 ps | sign-off |
+| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +9.5 ps | sign-off |
 | fabric clock, setup | 1,333 ps | met | sign-off |
-| hold, both modes | 0 at every corner | met, +5.0 ps at the fast corner | sign-off |
-| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 29.3 ps | sign-off |
-| clock-pin slew | 60 ps at the typical corner | met, 47.3 ps worst | sign-off |
+| hold, both modes | 0 at every corner | met, +5.1 ps at the fast corner | sign-off |
+| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 28.6 ps | sign-off |
+| clock-pin slew | 60 ps at the typical corner | met, 45.7 ps worst | sign-off |
 | hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | sign-off bench |
 | latency (bench_latency_cycles) | at most 60 cycles | 57 | sign-off bench |
 | input stall (bench_input_stall_cycles) | 0 | 0 | sign-off bench |
 | outline (die_area_um2) | 50,291 to 50,292 um2, 1.7:1, long side south | 50,291.6 um2 | sign-off goals |
 | SLVT share | at most 35% of cells | 25.5% | clock report |
-| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner | met, 71.4 ps and 348.7 ps | clock report |
+| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner (design targets 70 ps, 335 ps) | limits met, 74.6 ps and 336.1 ps; design targets missed | clock report |
 | IR drop | 2.5% per rail | 0.79% (5.6 mV) | sign-off |
 | DRC, LVS, routing | clean | clean (DRC deck on 108 of 540 windows) | sign-off |
 | slew and capacitance | Liberty's limits | met | sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,408 wires (1,089.1 um, miss) | yield rules |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,370 wires (1,090.8 um, miss) | yield rules |
 | scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | four-state run of the RTL |
 | equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | sign-off |
-| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,590 placed, 119,206 at synthesis | sign-off |
-| power on the workload | none set | 88.9 mW | sign-off |
+| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,272 placed, 119,206 at synthesis | sign-off |
+| power on the workload | none set | 88.8 mW | sign-off |
 
 ## Open items
 
-- The sign-off's RTL match gave two results on the same files. The first
-  `signoff run --release` on r12, with 6 jobs beside the own checks and the
+- The sign-off's RTL match gave two results on the same files at release
+  1.0. The first `signoff run --release` on r12, with 6 jobs beside the own checks and the
   views, failed it (3,521 registers' next states and 60 SRAM inputs not
   proved, 3,512 registers unmatched, among them the `issued` counters and the
   hop scheduler's state, whose names synthesis changed). The plain sign-off
   and a second `--release` run on 8 jobs with less beside it passed it, with
   100 of 63,974 compare points on random runs. The cause was not traced
   (runs/r12.rst).
-- Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,408 wires
-  (1,089.1 um) on r12. Pin access is derived from the technology LEF
-  (doc/plan.rst, Floorplan), and each wire is counted by cause: 674 M5 steps
-  between M6 tracks, 1,466 landing jogs of pin via stacks, 268 runs. The
+- Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,370 wires
+  (1,090.8 um) on r13. Pin access is derived from the technology LEF
+  (doc/plan.rst, Floorplan), and each wire is counted by cause: 662 M5 steps
+  between M6 tracks, 1,446 landing jogs of pin via stacks, 262 runs. The
   detailed router does not hold a net to its M6-M7 global route and has no
   per-net layer range. Of three attempts on r10's trunk nets routed alone
   (trunk-trial runs, 8cde066), closing M2 to M5 outside the pin-access
   windows left the fewest (982), and it is not yet a flow, because the trunk
   wiring would have to be held while the other nets route.
-- On r12, core_clk insertion delay meets its limit by 1.3 ps (348.7 ps) and
-  skew by 8.6 ps (71.4 ps). The specification sets design targets of 335 ps
-  and 70 ps, which the routed tree does not meet; hold is +5.0 ps at the fast
-  corner. Of five clock-tree trials at global route on r11's tree
-  (runs/clock-trials.rst, `make clock-trial`), the best moves the north-east
-  corner's loads to nearer ungated nets, moves lane 1's sample-gate subtree
-  beside its gate and takes out seven delay buffers; it predicts 323.5 ps and
-  62.6 ps once extracted, from r11's estimate-to-extraction difference. It
-  was not routed in detail or extracted, and it is not part of the flow.
-- The DRC deck ran on 108 of the die's 540 windows on r12; the others were
+- On r13, core_clk insertion delay is 336.1 ps and skew 74.6 ps, within the
+  limits of 350 ps and 80 ps but over the specification's design targets of
+  335 ps and 70 ps. The global-route stage now runs the best of five
+  clock-tree trials (runs/clock-trials.rst), which brought the insertion delay
+  down by 12.6 ps from r12 and widened the skew by 3.2 ps. The trials had
+  predicted 323.5 ps and 62.6 ps from r11's difference between the global
+  route's estimate and extraction, which no longer holds once the long
+  north-east clock wires are gone (runs/r13.rst).
+- The global-route stage reads the SDC, and so picks the reference register
+  of the port budgets, before the clock refinement moves the tree. The
+  stage's repairs after the refinement therefore time the ports against a
+  register that is no longer at the mean arrival. The ECO reads the SDC again
+  on the extracted routes and writes the stage's SDC from it, which mended
+  the one hold miss that this caused on r13, but the stage itself is not
+  changed yet.
+- No views, integration figures or `--release` run have been made from r13,
+  so the hand-off stays release 1.0 (r12).
+- The DRC deck ran on 108 of the die's 540 windows on r13; the others were
   not checked.
 - Two of the five mutants that the bench leaves alive, lane 1's descriptor
   count and the hop scheduler's c0_local load, are not equivalent to the
@@ -133,16 +149,17 @@ running (the bench side 7 minutes), about ten minutes longer than the 39 of
 the serial test at 5f7d504; the cause was not traced.
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
-`make grt` balances core_clk's tree before the stock global route
-(flow/clock_balance.tcl), and `make route` ends with the ECO stage
-(flow/eco.tcl), which upsizes late clock leaf buffers, repairs hold and slew
-on extracted parasitics and routes again only the nets that it touched.
+`make grt` balances and refines core_clk's tree before the stock global route
+(flow/clock_balance.tcl, flow/clock_refine.tcl), and `make route` ends with
+the ECO stage (flow/eco.tcl), which reads the port budgets again on
+extracted parasitics, upsizes late clock leaf buffers, repairs hold and slew
+and routes again only the nets that it touched.
 `make signoff` runs the whole sign-off on that run and then every own check
 (`make -k checks`: yield rules, scan shift, four-state reset, clock report),
 `make trunk-trial` routes a run's clock trunk nets alone with the changes
 that TRUNK_TRIAL names (runs/trunk-trials.rst), `make clock-trial` runs a
 run's global-route stage again with the clock-tree changes that CLOCK_TRIAL
-names (runs/clock-trials.rst), and
+names in place of the flow's list (runs/clock-trials.rst), and
 `make views` writes the hand-off views (GDS, abstract LEF, max and min
 timing models fitted to the block's port timing and a hand-off SDC per corner,
 netlist, SPEF, SDC and status.txt with the sign-off verdict and yield-rule
