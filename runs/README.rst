@@ -249,6 +249,16 @@ does not give yet.
      - 0 router violations; deck: 0 items
      - 18,863
      - r12.rst
+   * - views-refactor-r12
+     - 3faf392 (views scripts), ``make views`` and ``make views-bad`` on r12's database
+     - hand-off views and view check of r12 (pass, files equal to r12's views), views-bad (all 4 caught)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - views-fit.rst
    * - r13, first sign-off
      - c03d693 to the detailed route, 3faf392 from the detailed route on, clean ``make signoff`` from an empty build folder
      - GDS, sign-off stopped after 21 checks (slack FAIL: hold -0.1 ps at scan_in[1])

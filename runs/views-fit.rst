@@ -59,3 +59,30 @@ Try 6 was run by re-running scripts/views_model.py on try 5's figures; a whole
 ``make views`` of r11 with the committed scripts then passed every step
 (51 minutes on 3 threads), and so did r12's (runs/r12.rst). ``make views-bad``
 on r11's views caught the unfitted model on 27 of 34 rows, as on r12's.
+
+Shared procedures (views-refactor-r12)
+--------------------------------------
+
+The heavy-load port timing was written three times (the block's load loop,
+the check's block step and the check's netlist session) and the plain
+OpenSTA sessions twice. 3faf392 made them one procedure each in
+scripts/port_figures.tcl (load_figures, write_sta_session, read_final_block).
+To see that nothing changed, r12's views were made again with the new
+scripts on 3 threads into build/views-refactor-r12, and every file was
+compared with r12's own views (compare script and list kept in that
+folder's logs, not in the repository)::
+
+    summary: 29 identical, 10 equal apart from folder paths, 1 logs with equal figure and verdict lines, 4 differ
+    DIFFER ./check/netlist_fast.tcl
+    DIFFER ./check/netlist_slow.tcl
+    DIFFER ./fit/model_fast.tcl
+    DIFFER ./fit/model_slow.tcl
+    VIEWS CHECK: all steps pass (logs in /work/main/build/views-refactor-r12/check)
+    VIEWS BAD: all 4 damaged views caught
+
+The four that differ are the session scripts themselves, which now carry
+load_figures in place of the written-out loads. Every model, SDC, abstract
+and figure file is byte-identical, and views-bad gave the same verdicts as on
+r12 (lib_unfitted 27 of 34 rows off). The run needed LOG_DIR and the two
+status inputs pointed at r12's clone, because the views target's defaults
+name folders of the checkout that ran it.
