@@ -116,9 +116,7 @@ if {$split > 0} {
 # SINK ARRIVALS ON A FIRST GLOBAL ROUTE
 # Late rise arrivals at the slow corner of every core_clk register and SRAM clock pin, counted from the pins on
 # the core_clk port's net, as the clock report counts them.
-set ::clock_tree_built 1
-source $::env(MSE_FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_flow_sdc
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt
 estimate_parasitics -global_routing
 report_wns

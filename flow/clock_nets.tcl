@@ -72,3 +72,11 @@ proc split_net {driver net loads} {
   }
   return [list $buffer $half]
 }
+
+# CONSTRAINTS ON THE BUILT TREE
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is
+# read, so it is read again after every change to the tree. Its arrival procedure propagates the clocks.
+proc read_flow_sdc {} {
+  set ::clock_tree_built 1
+  source $::env(MSE_FLOW_SDC)
+}

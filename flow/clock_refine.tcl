@@ -10,13 +10,16 @@
 #   gates      the root buffer of a gated subtree moved beside its clock gate
 #   takeout    buffers ahead of the latest sinks taken out while the spread stays within 82 ps
 #   excess     the same buffers taken out where the sinks within 10 ps of the latest come earlier
+#   upsize     BUFx24 in place of the tree buffers of late subtrees, ahead of the sinks within 3 ps of the latest
+#   lift       a slower threshold voltage (SLVT to RVT, then RVT to LVT) for the drivers of the leaf nets
+#              whose sinks come more than 67 ps before the latest, and only those
 # Each change is kept only where the arrivals read again after an incremental global route show its gain.
 # The flow runs "parents centres drivers gates excess" (flow/config.mk), the best of five trials on r11's tree
 # (runs/clock-trials.rst, trial 4); the others stay for make clock-trial. An empty list leaves the balanced tree
 # as it is.
 set trial [expr {[info exists ::env(MSE_CLOCK_REFINE)] ? $::env(MSE_CLOCK_REFINE) : ""}]
 foreach item $trial {
-  if {$item ni {repeaters parents pull centres drivers gates takeout excess}} {
+  if {$item ni {repeaters parents pull centres drivers gates takeout excess upsize lift}} {
     utl::error FLW 1020 "Unknown clock refinement '$item'."
   }
 }
@@ -110,6 +113,70 @@ proc range_without {ranked moved behind arrivals delay} {
 proc buffer_delay {inst} {
   return [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] -
                 [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+}
+
+# CHANGES ON TRIAL
+# Each entry begins {inst ... behind before}: the sinks behind the changed cell and their latest arrival. A
+# change stays where that latest comes at least gain ps earlier; the others are undone. Both return the
+# arrivals read afterwards, the entries undone and the arrivals read with every change in place.
+proc place_on_trial {moves sinks gain} {
+  route_changes {
+    foreach move $moves {
+      lassign $move inst x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    check_placement -verbose
+  }
+  set measured [sink_arrivals $sinks]
+  set applied $measured
+  set back [lmap move $moves {
+    if {[latest_of [lindex $move end-1] $applied] <= [lindex $move end] - $gain} continue
+    set move
+  }]
+  if {[llength $back] > 0} {
+    route_changes {
+      foreach move $back {
+        lassign $move inst x y location
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+      }
+      detailed_placement
+      check_placement -verbose
+    }
+    set measured [sink_arrivals $sinks]
+  }
+  return [list $measured $back $applied]
+}
+
+proc swap_on_trial {swaps sinks gain} {
+  route_changes {
+    foreach swap $swaps {
+      lassign $swap inst master
+      $inst swapMaster $master
+    }
+    detailed_placement
+    check_placement -verbose
+  }
+  set measured [sink_arrivals $sinks]
+  set applied $measured
+  set back [lmap swap $swaps {
+    if {[latest_of [lindex $swap end-1] $applied] <= [lindex $swap end] - $gain} continue
+    set swap
+  }]
+  if {[llength $back] > 0} {
+    route_changes {
+      foreach swap $back {
+        lassign $swap inst master original
+        $inst swapMaster $original
+      }
+      detailed_placement
+      check_placement -verbose
+    }
+    set measured [sink_arrivals $sinks]
+  }
+  return [list $measured $back $applied]
 }
 
 # ARRIVALS ON THE BALANCED TREE
@@ -398,46 +465,20 @@ if {"pull" in $trial} {
     }
     set behind [sinks_below $inst $arrivals]
     if {[llength $behind] > 0} {
-      lappend moves [list $inst $driver [$inst getLocation] $behind [latest_of $behind $arrivals]]
-    }
-  }
-  route_changes {
-    foreach move $moves {
-      lassign $move inst driver
       lassign [center_of $inst] x y
       lassign [center_of $driver] driver_x driver_y
-      $inst setLocation [expr {($x + $driver_x) / 2 - [[$inst getMaster] getWidth] / 2}] \
-        [expr {($y + $driver_y) / 2 - [[$inst getMaster] getHeight] / 2}]
-      $inst setPlacementStatus PLACED
+      lappend moves [list $inst [expr {($x + $driver_x) / 2 - [[$inst getMaster] getWidth] / 2}] \
+        [expr {($y + $driver_y) / 2 - [[$inst getMaster] getHeight] / 2}] [$inst getLocation] $driver $behind \
+        [latest_of $behind $arrivals]]
     }
-    detailed_placement
-    check_placement -verbose
   }
-  set measured [sink_arrivals $sinks]
-  set back {}
+  lassign [place_on_trial $moves $sinks 1.0] arrivals back measured
   foreach move $moves {
-    lassign $move inst driver location behind before
-    set after [latest_of $behind $measured]
-    set kept [expr {$after <= $before - 1.0}]
+    lassign $move inst x y location driver behind before
     utl::info FLW 1037 [format "%s %s toward %s (%d sinks): latest sink behind it %.1f ps, %.1f ps moved." \
-      [expr {$kept ? "Moved" : "Put back"}] [$inst getName] [$driver getName] [llength $behind] $before $after]
-    if {!$kept} {
-      lappend back $move
-    }
+      [expr {$move in $back ? "Put back" : "Moved"}] [$inst getName] [$driver getName] [llength $behind] $before \
+      [latest_of $behind $measured]]
   }
-  if {[llength $back] > 0} {
-    route_changes {
-      foreach move $back {
-        lassign $move inst driver location
-        $inst setLocation {*}$location
-        $inst setPlacementStatus PLACED
-      }
-      detailed_placement
-      check_placement -verbose
-    }
-    set measured [sink_arrivals $sinks]
-  }
-  set arrivals $measured
   report_arrivals 1038 "after pulling [expr {[llength $moves] - [llength $back]}] buffers toward their drivers" \
     $arrivals
 }
@@ -491,44 +532,18 @@ if {"centres" in $trial} {
     }
     set behind [sinks_below $driver $arrivals]
     if {[llength $behind] > 0} {
-      lappend moves [list $driver $middle_x $middle_y [$driver getLocation] $behind [latest_of $behind $arrivals]]
+      lappend moves [list $driver [expr {$middle_x - [[$driver getMaster] getWidth] / 2}] \
+        [expr {$middle_y - [[$driver getMaster] getHeight] / 2}] [$driver getLocation] $behind \
+        [latest_of $behind $arrivals]]
     }
   }
-  route_changes {
-    foreach move $moves {
-      lassign $move driver x y
-      $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] \
-        [expr {$y - [[$driver getMaster] getHeight] / 2}]
-      $driver setPlacementStatus PLACED
-    }
-    detailed_placement
-    check_placement -verbose
-  }
-  set measured [sink_arrivals $sinks]
-  set back {}
+  lassign [place_on_trial $moves $sinks 1.0] arrivals back measured
   foreach move $moves {
     lassign $move driver x y location behind before
-    set after [latest_of $behind $measured]
-    set kept [expr {$after <= $before - 1.0}]
     utl::info FLW 1043 [format "%s %s to the middle of its loads (%d sinks): latest sink behind it %.1f ps,\
-      %.1f ps moved." [expr {$kept ? "Moved" : "Put back"}] [$driver getName] [llength $behind] $before $after]
-    if {!$kept} {
-      lappend back $move
-    }
+      %.1f ps moved." [expr {$move in $back ? "Put back" : "Moved"}] [$driver getName] [llength $behind] $before \
+      [latest_of $behind $measured]]
   }
-  if {[llength $back] > 0} {
-    route_changes {
-      foreach move $back {
-        lassign $move driver x y location
-        $driver setLocation {*}$location
-        $driver setPlacementStatus PLACED
-      }
-      detailed_placement
-      check_placement -verbose
-    }
-    set measured [sink_arrivals $sinks]
-  }
-  set arrivals $measured
   report_arrivals 1044 \
     "after moving [expr {[llength $moves] - [llength $back]}] drivers to the middle of their loads" $arrivals
 }
@@ -543,39 +558,16 @@ if {"drivers" in $trial} {
   foreach entry $slow_nets {
     lassign $entry driver net slow behind whole
     if {$whole && [$driver getMaster] eq $tree_master} {
-      lappend swaps [list $driver $behind [latest_of $behind $arrivals]]
+      lappend swaps [list $driver $strong_master $tree_master $behind [latest_of $behind $arrivals]]
     }
   }
-  route_changes {
-    foreach swap $swaps {
-      [lindex $swap 0] swapMaster $strong_master
-    }
-    detailed_placement
-    check_placement -verbose
-  }
-  set measured [sink_arrivals $sinks]
-  set back {}
+  lassign [swap_on_trial $swaps $sinks 1.0] arrivals back measured
   foreach swap $swaps {
-    lassign $swap driver behind before
-    set after [latest_of $behind $measured]
-    set kept [expr {$after <= $before - 1.0}]
+    lassign $swap driver strong weak behind before
     utl::info FLW 1032 [format "%s %s (%d sinks): latest sink behind it %.1f ps in BUFx12, %.1f ps in BUFx24." \
-      [expr {$kept ? "Upsized" : "Kept"}] [$driver getName] [llength $behind] $before $after]
-    if {!$kept} {
-      lappend back $driver
-    }
+      [expr {$swap in $back ? "Kept" : "Upsized"}] [$driver getName] [llength $behind] $before \
+      [latest_of $behind $measured]]
   }
-  if {[llength $back] > 0} {
-    route_changes {
-      foreach driver $back {
-        $driver swapMaster $tree_master
-      }
-      detailed_placement
-      check_placement -verbose
-    }
-    set measured [sink_arrivals $sinks]
-  }
-  set arrivals $measured
   report_arrivals 1033 "after upsizing [expr {[llength $swaps] - [llength $back]}] drivers" $arrivals
 }
 
@@ -612,46 +604,18 @@ if {"gates" in $trial} {
     }
     set behind [sinks_below $inst $arrivals]
     if {[llength $behind] > 0} {
-      lappend moves [list $inst $root [$root getLocation] $behind [latest_of $behind $arrivals]]
+      set box [$inst getBBox]
+      lappend moves [list $root [$box xMax] [$box yMin] [$root getLocation] $inst $behind \
+        [latest_of $behind $arrivals]]
     }
   }
-
-  route_changes {
-    foreach move $moves {
-      lassign $move gate root
-      set box [$gate getBBox]
-      $root setLocation [$box xMax] [$box yMin]
-      $root setPlacementStatus PLACED
-    }
-    detailed_placement
-    check_placement -verbose
-  }
-
-  set measured [sink_arrivals $sinks]
-  set back {}
+  lassign [place_on_trial $moves $sinks 1.0] arrivals back measured
   foreach move $moves {
-    lassign $move gate root location behind before
-    set after [latest_of $behind $measured]
-    set kept [expr {$after <= $before - 1.0}]
+    lassign $move root x y location gate behind before
     utl::info FLW 1025 [format "%s %s beside %s (%d sinks): latest sink behind the gate %.1f ps, %.1f ps moved." \
-      [expr {$kept ? "Moved" : "Put back"}] [$root getName] [$gate getName] [llength $behind] $before $after]
-    if {!$kept} {
-      lappend back $move
-    }
+      [expr {$move in $back ? "Put back" : "Moved"}] [$root getName] [$gate getName] [llength $behind] $before \
+      [latest_of $behind $measured]]
   }
-  if {[llength $back] > 0} {
-    route_changes {
-      foreach move $back {
-        lassign $move gate root location
-        $root setLocation {*}$location
-        $root setPlacementStatus PLACED
-      }
-      detailed_placement
-      check_placement -verbose
-    }
-    set measured [sink_arrivals $sinks]
-  }
-  set arrivals $measured
   report_arrivals 1026 "after moving [expr {[llength $moves] - [llength $back]}] gated subtree roots" $arrivals
 }
 
@@ -803,6 +767,145 @@ if {"excess" in $trial} {
 }
 
 # The twenty latest leaf nets, for the record.
+# LATEST SUBTREES
+# On r13 the latest sinks were the leaves of one gated subtree in lane 0 (stage 2 twiddle pairs), 352.4 ps on
+# the estimate and 336.1 ps extracted, against the design target of 335 ps. Every BUFx12 ahead of the sinks
+# within 3 ps of the latest, with no sink behind it more than 20 ps earlier, tries BUFx24. A swap stays where
+# the latest sink behind it comes at least 0.5 ps earlier, and all go back unless the latest sink of the tree
+# does, with every cell that the legalizer moved put back where it stood. On r13's tree the swaps gained 0.4 ps
+# at most, so the flow leaves this step out.
+if {"upsize" in $trial} {
+  set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  lassign [spread_of $arrivals] earliest latest
+  set swaps {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tree_master || ![tree_buffer $inst]} {
+      continue
+    }
+    set behind [sinks_below $inst $arrivals]
+    if {[llength $behind] == 0} {
+      continue
+    }
+    set first [tcl::mathfunc::min {*}[lmap sink $behind { dict get $arrivals $sink }]]
+    if {[latest_of $behind $arrivals] >= $latest - 3.0 && $first >= $latest - 20.0} {
+      lappend swaps [list $inst $strong_master $tree_master $behind [latest_of $behind $arrivals]]
+    }
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed $inst [$inst getLocation]
+  }
+  lassign [swap_on_trial $swaps $sinks 0.5] measured back trial_arrivals
+  if {[lindex [spread_of $measured] 1] > $latest - 0.5} {
+    route_changes {
+      foreach swap $swaps {
+        [lindex $swap 0] swapMaster $tree_master
+      }
+      dict for {inst location} $placed {
+        if {[$inst getLocation] ne $location} {
+          $inst setLocation {*}$location
+        }
+      }
+    }
+    set measured [sink_arrivals $sinks]
+    set back $swaps
+  }
+  foreach swap $swaps {
+    lassign $swap driver strong weak behind before
+    utl::info FLW 1045 [format "%s %s (%d sinks): latest sink behind it %.1f ps in BUFx12, %.1f ps in BUFx24." \
+      [expr {$swap in $back ? "Kept" : "Upsized"}] [$driver getName] [llength $behind] $before \
+      [latest_of $behind $trial_arrivals]]
+  }
+  set arrivals $measured
+  report_arrivals 1046 "after upsizing [expr {[llength $swaps] - [llength $back]}] buffers ahead of the latest sinks" \
+    $arrivals
+}
+
+# EARLY LEAVES
+# The excess step brings the earliest sinks forward with the latest (on r13, front-end registers at 277.8 ps
+# on the estimate and 261.5 ps extracted, 74.6 ps of skew against the design target of 70 ps). The drivers of
+# leaf nets whose earliest sink comes more than 67 ps before the latest, and whose latest stays 20 ps clear of
+# it, take the same cell at a slower threshold voltage, which needs no new placement or routing. A swap stays
+# where the earliest sink behind it comes at least 0.5 ps later and its latest stays 5 ps clear of the tree's
+# latest; a round is undone unless the spread narrows.
+if {"lift" in $trial} {
+  set spread_target 67.0
+  foreach {from to} {SL R R L} {
+    lassign [spread_of $arrivals] earliest latest
+    if {$latest - $earliest <= $spread_target} {
+      break
+    }
+    set floor [expr {$latest - $spread_target}]
+    set swaps {}
+    set drivers {}
+    dict for {iterm arrival} $arrivals {
+      if {$arrival >= $floor} {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "" || [dict exists $drivers $driver]} {
+        continue
+      }
+      dict set drivers $driver 1
+      set name [[$driver getMaster] getName]
+      if {![regexp {^(BUF|ICG)} $name] || ![regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to" slower]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $slower]
+      set behind [sinks_below $driver $arrivals]
+      if {$master eq "NULL" || [llength $behind] == 0 || [latest_of $behind $arrivals] > $latest - 20.0} {
+        continue
+      }
+      set first [tcl::mathfunc::min {*}[lmap sink $behind { dict get $arrivals $sink }]]
+      lappend swaps [list $driver [$driver getMaster] $master $behind $first]
+    }
+    if {[llength $swaps] == 0} {
+      break
+    }
+    route_changes {
+      foreach swap $swaps {
+        [lindex $swap 0] swapMaster [lindex $swap 2]
+      }
+    }
+    set measured [sink_arrivals $sinks]
+    set back {}
+    foreach swap $swaps {
+      lassign $swap driver master slower behind before
+      set after [tcl::mathfunc::min {*}[lmap sink $behind { dict get $measured $sink }]]
+      if {$after < $before + 0.5 || [latest_of $behind $measured] > $latest - 5.0} {
+        lappend back $swap
+      }
+    }
+    if {[llength $back] > 0} {
+      route_changes {
+        foreach swap $back {
+          [lindex $swap 0] swapMaster [lindex $swap 1]
+        }
+      }
+      set measured [sink_arrivals $sinks]
+    }
+    lassign [spread_of $measured] low high
+    if {$high - $low > $latest - $earliest - 0.5 || $high > $latest + 0.5} {
+      route_changes {
+        foreach swap $swaps {
+          [lindex $swap 0] swapMaster [lindex $swap 1]
+        }
+      }
+      set measured [sink_arrivals $sinks]
+      set back $swaps
+    }
+    foreach swap $swaps {
+      lassign $swap driver master slower behind before
+      utl::info FLW 1047 [format "%s %s (%s, %d sinks): earliest sink behind it %.1f ps, %.1f ps in %s." \
+        [expr {$swap in $back ? "Kept" : "Slowed"}] [$driver getName] [$master getName] [llength $behind] \
+        $before [tcl::mathfunc::min {*}[lmap sink $behind { dict get $measured $sink }]] [$slower getName]]
+    }
+    set arrivals $measured
+    report_arrivals 1048 "after [expr {[llength $swaps] - [llength $back]}] leaf drivers from $from to $to" \
+      $arrivals
+  }
+}
+
 set by_net {}
 dict for {iterm arrival} $arrivals {
   set name [[$iterm getNet] getName]

@@ -220,8 +220,7 @@ foreach entry $::sram_clock_pins {
 # clock report. Here the arrivals of all register clock pins are estimated from placement, and the number of
 # chain buffers whose removal gives the least spread is taken out, evenly along the chain so that the remaining
 # buffers still repeat its wire.
-set ::clock_tree_built 1
-source $::env(MSE_FLOW_SDC)
+read_flow_sdc
 estimate_parasitics -placement
 report_wns
 
@@ -424,9 +423,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # CONSTRAINTS ON THE BUILT TREE
-# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
-set ::clock_tree_built 1
-source $::env(MSE_FLOW_SDC)
+read_flow_sdc
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR

@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
 source $::env(MSE_PROJECT_DIR)/flow/padding.tcl
+source $::env(MSE_PROJECT_DIR)/flow/clock_nets.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -45,14 +46,9 @@ proc eco_report {when} {
 eco_extract $::env(RESULTS_DIR)/5_route_pre_eco.odb 5_4_eco_before
 
 # PORT BUDGETS
-# The budgets count from the register nearest the mean clock arrival, which the SDC picks when it is read. The
-# stage's SDC kept the one that global routing picked before the clock refinement moved the tree (on r13,
-# u_history/u_packer2/field_data[2][19], 21 ps later at the slow corner than on r12), and scan_in[1] met hold
-# here by 5 ps and missed it in sign-off by 0.1 ps. The flow SDC is read again on the extracted routes, and the
-# stage's SDC is written from it at the end.
-set ::clock_tree_built 1
-source $::env(MSE_FLOW_SDC)
-set_propagated_clock [all_clocks]
+# The reference register of the port budgets is picked again on the extracted routes, and the stage's SDC is
+# written from that pick at the end.
+read_flow_sdc
 eco_report "Before the ECO"
 
 # STATE BEFORE THE CHANGES
