@@ -10,13 +10,13 @@
 #   gates      the root buffer of a gated subtree moved beside its clock gate
 #   takeout    buffers ahead of the latest sinks taken out while the spread stays within 82 ps
 #   excess     the same buffers taken out where the sinks within 10 ps of the latest come earlier
-#   upsize     BUFx24 in place of the tree buffers of late subtrees, ahead of the sinks within 3 ps of the latest
+#   upsize     BUFx24 in place of the slowest tree buffers ahead of the sinks within 3 ps of the latest
 #   lift       a slower threshold voltage (SLVT to RVT, then RVT to LVT) for the drivers of the leaf nets
 #              whose sinks come more than 67 ps before the latest, and only those
 # Each change is kept only where the arrivals read again after an incremental global route show its gain.
-# The flow runs "parents centres drivers gates excess" (flow/config.mk), the best of five trials on r11's tree
-# (runs/clock-trials.rst, trial 4); the others stay for make clock-trial. An empty list leaves the balanced tree
-# as it is.
+# The flow runs trial 4 on r11's tree (runs/clock-trials.rst), "parents centres drivers gates excess", followed
+# by "upsize lift" from the trials on r13's tree (flow/config.mk); the others stay for make clock-trial. An
+# empty list leaves the balanced tree as it is.
 set trial [expr {[info exists ::env(MSE_CLOCK_REFINE)] ? $::env(MSE_CLOCK_REFINE) : ""}]
 foreach item $trial {
   if {$item ni {repeaters parents pull centres drivers gates takeout excess upsize lift}} {
@@ -767,58 +767,60 @@ if {"excess" in $trial} {
 }
 
 # The twenty latest leaf nets, for the record.
-# LATEST SUBTREES
+# LATEST SINKS
 # On r13 the latest sinks were the leaves of one gated subtree in lane 0 (stage 2 twiddle pairs), 352.4 ps on
-# the estimate and 336.1 ps extracted, against the design target of 335 ps. Every BUFx12 ahead of the sinks
-# within 3 ps of the latest, with no sink behind it more than 20 ps earlier, tries BUFx24. A swap stays where
-# the latest sink behind it comes at least 0.5 ps earlier, and all go back unless the latest sink of the tree
-# does, with every cell that the legalizer moved put back where it stood. On r13's tree the swaps gained 0.4 ps
-# at most, so the flow leaves this step out.
+# the estimate and 336.1 ps extracted, against the design target of 335 ps. On their path the slowest stage
+# was delaybuf_8_core_clk, a delay buffer that drives ten loads (50 fF, 50 ps at the slow corner). Each BUFx12
+# ahead of the sinks within 3 ps of the latest tries BUFx24, slowest first: the swap stays where the latest
+# sink comes at least 0.5 ps earlier and the spread does not widen; otherwise the buffer goes back and every
+# cell that the legalizer moved returns to where it stood. At most eight are tried.
 if {"upsize" in $trial} {
   set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
   lassign [spread_of $arrivals] earliest latest
-  set swaps {}
+  set candidates {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $tree_master || ![tree_buffer $inst]} {
       continue
     }
     set behind [sinks_below $inst $arrivals]
-    if {[llength $behind] == 0} {
+    if {[llength $behind] > 0 && [latest_of $behind $arrivals] >= $latest - 3.0} {
+      lappend candidates [list $inst [buffer_delay $inst] [llength $behind]]
+    }
+  }
+  set upsized 0
+  foreach candidate [lrange [lsort -real -index 1 -decreasing $candidates] 0 7] {
+    lassign $candidate inst delay count
+    lassign [spread_of $arrivals] earliest latest
+    set placed {}
+    foreach other [$block getInsts] {
+      dict set placed $other [$other getLocation]
+    }
+    route_changes {
+      $inst swapMaster $strong_master
+      detailed_placement
+      check_placement -verbose
+    }
+    set measured [sink_arrivals $sinks]
+    lassign [spread_of $measured] low high
+    set kept [expr {$high <= $latest - 0.5 && $high - $low <= $latest - $earliest + 0.5}]
+    utl::info FLW 1045 [format "%s %s (%.1f ps, %d sinks behind it): sinks from %.1f to %.1f ps in BUFx24." \
+      [expr {$kept ? "Upsized" : "Kept"}] [$inst getName] $delay $count $low $high]
+    if {$kept} {
+      incr upsized
+      set arrivals $measured
       continue
     }
-    set first [tcl::mathfunc::min {*}[lmap sink $behind { dict get $arrivals $sink }]]
-    if {[latest_of $behind $arrivals] >= $latest - 3.0 && $first >= $latest - 20.0} {
-      lappend swaps [list $inst $strong_master $tree_master $behind [latest_of $behind $arrivals]]
-    }
-  }
-  set placed {}
-  foreach inst [$block getInsts] {
-    dict set placed $inst [$inst getLocation]
-  }
-  lassign [swap_on_trial $swaps $sinks 0.5] measured back trial_arrivals
-  if {[lindex [spread_of $measured] 1] > $latest - 0.5} {
     route_changes {
-      foreach swap $swaps {
-        [lindex $swap 0] swapMaster $tree_master
-      }
-      dict for {inst location} $placed {
-        if {[$inst getLocation] ne $location} {
-          $inst setLocation {*}$location
+      $inst swapMaster $tree_master
+      dict for {other location} $placed {
+        if {[$other getLocation] ne $location} {
+          $other setLocation {*}$location
         }
       }
     }
-    set measured [sink_arrivals $sinks]
-    set back $swaps
+    set arrivals [sink_arrivals $sinks]
   }
-  foreach swap $swaps {
-    lassign $swap driver strong weak behind before
-    utl::info FLW 1045 [format "%s %s (%d sinks): latest sink behind it %.1f ps in BUFx12, %.1f ps in BUFx24." \
-      [expr {$swap in $back ? "Kept" : "Upsized"}] [$driver getName] [llength $behind] $before \
-      [latest_of $behind $trial_arrivals]]
-  }
-  set arrivals $measured
-  report_arrivals 1046 "after upsizing [expr {[llength $swaps] - [llength $back]}] buffers ahead of the latest sinks" \
-    $arrivals
+  report_arrivals 1046 "after upsizing $upsized buffers ahead of the latest sinks" $arrivals
 }
 
 # EARLY LEAVES

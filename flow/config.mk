@@ -80,9 +80,10 @@ export HOLD_SLACK_MARGIN      = 10
 # After the clock balance step, the stage refines the tree with the changes of trial 4 on r11's tree
 # (runs/clock-trials.rst): loads of the north-east corner onto nearer ungated nets, drivers to the middle of
 # their loads and BUFx24 drivers where they gain, gated subtree roots beside their gates, and delay buffers
-# taken out by the excess of the sinks near the latest. Slower leaf drivers over the earliest sinks then hold
-# the spread to the skew design target of doc/plan.rst. make clock-trial gives another list.
-export MSE_CLOCK_REFINE     ?= parents centres drivers gates excess lift
+# taken out by the excess of the sinks near the latest. BUFx24 for the slowest buffers ahead of the latest
+# sinks and slower leaf drivers over the earliest then aim at the clock design targets of doc/plan.rst.
+# make clock-trial gives another list.
+export MSE_CLOCK_REFINE     ?= parents centres drivers gates excess upsize lift
 export PRE_GLOBAL_ROUTE_TCL  = $(MSE_PROJECT_DIR)/flow/global_route_stage.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MSE_PROJECT_DIR)/flow/global_route_report.tcl
 

@@ -138,12 +138,13 @@ repair_design -slew_margin 10
 
 # INPUT HOLD
 # With both corners loaded, this session picks the reference register nearest the mean at both at once, where
-# sign-off picks it at each corner alone, and an input path's hold rests on that register alone. Input paths
-# are therefore repaired with their data 10 ps early, and the budgets go back afterwards.
+# sign-off picks it at each corner alone, and an input path's hold rests on that register alone. On r13 the
+# two picks' early arrivals differed by 0.6 ps at the fast corner, so input paths are repaired with their data
+# 1 ps early, and the budgets go back afterwards.
 set early_inputs [list $core_outside $csi_inputs $core_outside $core_scan_in \
   $fabric_outside [get_ports {m_spec_tready scan_in[15]}]]
 foreach {outside ports} $early_inputs {
-  set_input_delay {*}$outside -min -10 $ports
+  set_input_delay {*}$outside -min -1 $ports
 }
 repair_timing -hold -hold_margin 5
 foreach {outside ports} $early_inputs {
