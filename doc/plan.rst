@@ -503,6 +503,16 @@ north-east wires. Once the refinement moved those sinks, extraction read
 both ends 16.3 ps below the estimate, so at global route the spread has to be
 held to the skew target itself.
 
+The stage therefore ends with two more items. The slowest buffers ahead of
+the latest sinks try BUFx24 one at a time, and one stays where the latest
+sink comes earlier without a wider spread. On r13's tree that was
+delaybuf_8_core_clk, a branch point of the tree for clock gates with ten
+loads, and it took the latest sink from 352.4 to 346.4 ps on the estimate.
+Then the leaf buffers over the earliest sinks take the RVT cell of the same
+size until the spread on the estimate is within 67 ps, 3 ps under the skew
+target. On r13's tree the stage then reads 279.4 to 346.4 ps, which r13's
+difference to extraction puts at about 330 ps and 67 ps once routed.
+
 Test
 ----
 

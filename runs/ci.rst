@@ -27,6 +27,11 @@ HOME, with the target's own last line:
      - 48.7 min
      - 7 min
 
+CI itself, on a clean checkout of 611e3f3 after that commit landed, passed in
+1,507 s (25.1 minutes) by its own report, so the local runs above were about
+twice as slow as the CI host. The 20-minute aim is still missed there by about
+five minutes.
+
 The bench side now ends long before the flow, but the whole run took about
 ten minutes longer than the serial one, so the flow side alone grew. We did
 not trace why. Up to placement, the flow changed between the two only by the

@@ -411,3 +411,61 @@ clock report, against the predicted 323.5 ps and 62.6 ps. Extraction read
 both ends of the spread 16.3 ps below the estimate, where r11's latest sinks
 had come 28.9 ps below it, so the calibration from r11 did not carry over
 (runs/r13.rst).
+
+On r13's tree
+-------------
+
+On r13 the stage's estimate put the sinks at 277.8 to 352.4 ps, and the
+routed tree read 336.1 ps and 74.6 ps, 1.1 ps and 4.6 ps over the design
+targets. Two more items were written for the end of the list, and tried with
+``make clock-trial FLOW_RUN=r13`` on r13's clock-tree database, which the
+flow rebuilds exactly:
+
+* ``lift`` gives the drivers of leaf nets whose earliest sink comes more
+  than 67 ps before the latest the same cell at a slower threshold voltage
+  (SLVT to RVT, then RVT to LVT). The swap needs no new placement. The 67 ps
+  is the 70 ps target less 3 ps, since extraction read r13's spread exactly
+  as the estimate did.
+* ``upsize`` gives BUFx24 to tree buffers ahead of the latest sinks.
+
+We read the clock path of the latest sink on the first trial's global-route
+database (a short script outside the repository, not kept). From the port it
+runs through ``clkbuf_0_core_clk`` (46.7 ps), ``delaybuf_8_core_clk``
+(50.4 ps, ten loads and 50.1 fF), a leaf buffer whose input sees its 58 ps of
+slew (46.2 ps), the stage's own delay buffer, the slot gate and two levels of
+the gated subtree. The delay buffer is a branch point of the tree for clock
+gates and drives its ten loads alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - upsize
+     - lift
+     - sinks after the list (ps)
+   * - clock-refine2-r13
+     - BUFx12 of the late subtrees only (no sink behind more than 20 ps
+       early), all swapped at once: none gained more than 0.4 ps, and undoing
+       them left the legalizer's moves, so the latest sink went from 352.4 to
+       353.8 ps
+     - 20 register-tree leaf buffers to RVT, each 15.7 to 19.6 ps later
+     - 286.7 to 353.8 (spread 67.1)
+   * - clock-refine4-r13
+     - every BUFx12 ahead of the sinks within 3 ps of the latest, slowest
+       first, one at a time, each undone with every moved cell put back:
+       ``delaybuf_8_core_clk`` took the latest from 352.4 to 346.4 ps, the
+       next seven gained nothing
+     - 2 leaf buffers to RVT
+     - 279.4 to 346.4 (spread 67.0)
+
+The first trial ran an earlier form of ``upsize`` that was never committed.
+b64bf7e holds its selection with the undo mended, which did not run, and
+ec66745 holds the second. A third trial (clock-refine3-r13, b64bf7e on 4
+threads) was stopped after the ``gates`` item: its lines up to there equal
+r13's, which checks that the judging of moves and swaps, now two procedures,
+behaves as before.
+
+After its repairs, the stage of clock-refine4-r13 ended at +0.3 ps of setup
+slack at the slow corner and +8.4 ps of hold slack at the fast corner (r13:
++0.3 and +9.7 ps), with 298 hold buffers inserted (r13: 271). Its list is the
+flow's from ec66745, and run r14 routes it.
