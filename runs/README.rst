@@ -279,6 +279,36 @@ does not give yet.
      - 0 router violations; deck: 0 items
      - 18,838
      - r13.rst
+   * - clock-refine2-r13
+     - b64bf7e with an earlier form of the upsize item (not committed), ``make clock-trial`` on r13's tree, 8 threads
+     - global route (upsize gained at most 0.4 ps, lift took the spread from 76.0 to 67.1 ps)
+     - +0.3
+     - \-
+     - +9.7
+     - \-
+     - \-
+     - \-
+     - clock-trials.rst
+   * - clock-refine3-r13
+     - b64bf7e, ``make clock-trial`` on r13's tree, 4 threads
+     - stopped after the gates item (log lines equal to r13's)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - clock-trials.rst
+   * - clock-refine4-r13
+     - ec66745's list, ``make clock-trial`` on r13's tree, 4 threads
+     - global route (sinks 279.4 to 346.4 ps on the estimate)
+     - +0.3
+     - \-
+     - +8.4
+     - \-
+     - \-
+     - \-
+     - clock-trials.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
