@@ -75,8 +75,9 @@ proc split_net {driver net loads} {
 
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the register nearest the mean clock arrival, which the SDC picks when it is
-# read, so it is read again after every change to the tree. Its arrival procedure propagates the clocks.
+# read, so it is read again after every change to the tree. Its arrival procedure propagates the clocks. The
+# SDC runs in the caller's frame, since the ECO uses its port lists and reference words.
 proc read_flow_sdc {} {
   set ::clock_tree_built 1
-  source $::env(MSE_FLOW_SDC)
+  uplevel 1 [list source $::env(MSE_FLOW_SDC)]
 }
