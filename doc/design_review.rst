@@ -144,22 +144,24 @@ built. Each row names the run or test that covers it.
      - moderate
      - Design targets of 335 ps and 70 ps are set in the specification, with
        the sinks that set the insertion delay. The best of five clock-tree
-       trials at global route is now part of the global-route stage. The
-       routed tree of r13 reads 336.1 ps and 74.6 ps, 13.9 ps and 5.4 ps
-       inside the limits, and still misses both design targets.
-     - clock report on r13, runs/r13.rst, runs/clock-trials.rst
+       trials at global route is part of the global-route stage, followed by
+       BUFx24 for the slowest buffer ahead of the latest sinks and RVT leaf
+       buffers over the earliest. The routed tree of r14 reads 329.5 ps and
+       66.4 ps, within both design targets, and hold is +5.4 ps.
+     - clock report on r14, runs/r14.rst, runs/clock-trials.rst
    * - The port budgets count from a reference register that the SDC picks
        at the mean clock arrival when it is read. The flow last read it in
        the global-route stage, before the clock refinement, so on r13 the
        ECO timed the ports against a register 21 ps late, and an input path
        that met hold by 5 ps there missed it by 0.1 ps in sign-off.
      - serious
-     - The ECO reads the flow SDC again on the extracted routes, writes the
-       stage's SDC from it, and repairs input paths for hold with their data
-       10 ps early, since it still picks at both corners at once. The
-       global-route stage's own repairs after the refinement still use the
-       old pick, which is open.
-     - sign-off of r13 (first run FAIL, rerun PASS), runs/r13.rst
+     - The global-route stage reads the flow SDC again after the
+       refinement, and the ECO again on the extracted routes, writing the
+       stage's SDC from it. The ECO repairs input paths for hold with their
+       data 1 ps early, since its two-corner pick differs from sign-off's
+       one-corner picks by 0.6 ps at the fast corner (measured on r13).
+     - sign-off of r13 (first run FAIL, rerun PASS) and of r14 (PASS),
+       runs/r13.rst, runs/r14.rst
    * - Five mutants survived the bench on reasoning alone.
      - minor
      - Three are proved equivalent at the smallest scope whose outputs do not

@@ -511,7 +511,9 @@ loads, and it took the latest sink from 352.4 to 346.4 ps on the estimate.
 Then the leaf buffers over the earliest sinks take the RVT cell of the same
 size until the spread on the estimate is within 67 ps, 3 ps under the skew
 target. On r13's tree the stage then reads 279.4 to 346.4 ps, which r13's
-difference to extraction puts at about 330 ps and 67 ps once routed.
+difference to extraction puts at about 330 ps and 67 ps once routed. Run
+r14 routed it and reads 329.5 ps of insertion delay and 66.4 ps of skew, so
+both design targets are met, by 5.5 ps and 3.6 ps.
 
 Test
 ----

@@ -309,6 +309,46 @@ does not give yet.
      - \-
      - \-
      - clock-trials.rst
+   * - ref-pick-r13
+     - sessions on r13's routed database with sign-off's parasitics (scripts not kept)
+     - reference registers of the port budgets, both corners against each alone (0.6 ps at the fast corner)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r14.rst
+   * - eco-test-r13
+     - 79898f4's ECO on r13's routed database before its ECO, 4 threads
+     - ECO (13 hold buffers)
+     - +9.5
+     - \-
+     - +5.1
+     - \-
+     - \-
+     - \-
+     - r14.rst
+   * - r14, two stopped starts
+     - b64bf7e (stopped in the clock-tree stage), ec66745 (stopped in global routing)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r14.rst
+   * - r14
+     - 79898f4, clean ``make signoff`` from an empty build folder, one pass
+     - GDS, whole sign-off (PASS), own checks (yield rules miss); clock design targets met
+     - +9.3
+     - 0
+     - +5.4
+     - 0
+     - 0 router violations; deck: 0 items
+     - 18,836
+     - r14.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
@@ -320,6 +360,6 @@ does not give yet.
      - \-
      - ci.rst
 
-Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11, r12 and r13 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11, r12, r13 and r14 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of r10's
 whole sign-off with ``--record`` (equal to r12's) in signoff.csv.

@@ -468,4 +468,7 @@ behaves as before.
 After its repairs, the stage of clock-refine4-r13 ended at +0.3 ps of setup
 slack at the slow corner and +8.4 ps of hold slack at the fast corner (r13:
 +0.3 and +9.7 ps), with 298 hold buffers inserted (r13: 271). Its list is the
-flow's from ec66745, and run r14 routes it.
+flow's from ec66745. Run r14 (79898f4) repeated these lines in its own stage
+and, routed and extracted, reads 329.5 ps of insertion delay and 66.4 ps of
+skew in the clock report, against the 330.1 ps and 67.0 ps that r13's
+difference to extraction predicted (runs/r14.rst).

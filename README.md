@@ -8,9 +8,9 @@ product of each antenna with a reference antenna, sums tones into 64 groups
 keeps a 36-packet history in six SRAMs and sends a 32-bin Doppler spectrum of
 every stream once per hop on a second AXI4-Stream in the fabric clock domain.
 
-![units of the routed block](runs/r13/units.png)
+![units of the routed block](runs/r14/units.png)
 
-The routed block of run r13, cells coloured by unit, with the seven SRAMs
+The routed block of run r14, cells coloured by unit, with the seven SRAMs
 outlined: the six history banks in three facing pairs along the north edge,
 the background SRAM on the west side, the conj lanes and CSI input in the
 south-west by the s_csi pin strip, the two Doppler lanes in the middle and
@@ -19,62 +19,60 @@ m_spec pin strip. Clocks, resets and scan enter on the west edge.
 
 ## Status
 
-Run r13 (commit 478a6ff) is a `make signoff` from an empty build folder in
-a fresh clone, with the clock refinement of the global-route stage. Its first
-sign-off missed hold by 0.1 ps at one input port, the ECO was changed to read
-the port budgets again on the extracted routes, and `make signoff` in the
-same clone rebuilt the ECO and every stage after it (runs/r13.rst). The
-whole sign-off then ended in SIGNOFF PASS (29 checks passed, none open). One own check misses:
-clock trunk wiring below M6 (yield rules), which stands in signoff/pending
-with its figure and cause after three attempts (runs/trunk-trials.rst). The
-design is therefore **not signed off**. The RTL and the outline are frozen at
-commit 10d7708: core 288.738 x 169.830 um, die 292.410 x 171.990 um
-(die_area_um2 50,291.6).
+Run r14 (commit 79898f4) is a `make signoff` from an empty build folder in
+a fresh clone, run once with nothing changed in the clone (runs/r14.rst).
+The whole sign-off ended in SIGNOFF PASS (29 checks passed, none open), and
+the clock tree now meets the design targets of 335 ps and 70 ps as well as
+the limits. One own check misses: clock trunk wiring below M6 (yield
+rules), which stands in signoff/pending with its figure and cause after
+three attempts (runs/trunk-trials.rst). The design is therefore **not
+signed off**. The RTL and the outline are frozen at commit 10d7708: core
+288.738 x 169.830 um, die 292.410 x 171.990 um (die_area_um2 50,291.6).
 
 Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
 layout is that of run r12, whose views, integration notes and `--release`
-run are recorded there. No views or `--release` run have been made from r13.
+run are recorded there. No views or `--release` run have been made from r13
+or r14.
 
-Closed: every sign-off check on r13; scan shift, four-state reset and the
-clock report's limits, now with 13.9 ps of insertion-delay margin (348.7 ps
-on r12, 336.1 ps on r13); the rebuild from committed files; hand-off views
-of release 1.0 whose timing models follow the block within 10 ps; three of
-the five surviving mutants, proved equivalent. Open: trunk wiring below M6,
-the clock design targets of 335 ps and 70 ps, views and a release run of
-r13, an RTL match that failed once at release 1.0, two survivors that the
-specification cannot fail, DRC on all windows, and the CI time (see Open
-items).
+Closed: every sign-off check on r14; scan shift, four-state reset and the
+clock report, with 329.5 ps of insertion delay and 66.4 ps of skew; the
+rebuild from committed files in one pass; hand-off views of release 1.0
+whose timing models follow the block within 10 ps; three of the five
+surviving mutants, proved equivalent. Open: trunk wiring below M6, views
+and a release run of r14, an RTL match that failed once at release 1.0, two
+survivors that the specification cannot fail, DRC on all windows, and the
+CI time (see Open items).
 
 ## Targets and results
 
-All figures are from run r13 (commit 478a6ff): sign-off figures from
-`signoff run signoff/mse.toml -D run=r13` in `make signoff`, own checks from
-`make -k checks FLOW_RUN=r13` on the same database, except where a row says
-otherwise.
+All figures are from run r14 (commit 79898f4): sign-off figures from
+`signoff run signoff/mse.toml -D run=r14` in `make signoff`, own checks from
+`make -k checks FLOW_RUN=r14` inside the same `make signoff`, except where a
+row says otherwise.
 
-| target | limit | measured on r13 | source |
+| target | limit | measured on r14 | source |
 |---|---|---|---|
-| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +9.5 ps | sign-off |
+| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +9.3 ps | sign-off |
 | fabric clock, setup | 1,333 ps | met | sign-off |
-| hold, both modes | 0 at every corner | met, +5.1 ps at the fast corner | sign-off |
-| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 28.6 ps | sign-off |
-| clock-pin slew | 60 ps at the typical corner | met, 45.7 ps worst | sign-off |
+| hold, both modes | 0 at every corner | met, +5.4 ps at the fast corner | sign-off |
+| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 28.2 ps | sign-off |
+| clock-pin slew | 60 ps at the typical corner | met, 45.8 ps worst | sign-off |
 | hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | sign-off bench |
 | latency (bench_latency_cycles) | at most 60 cycles | 57 | sign-off bench |
 | input stall (bench_input_stall_cycles) | 0 | 0 | sign-off bench |
 | outline (die_area_um2) | 50,291 to 50,292 um2, 1.7:1, long side south | 50,291.6 um2 | sign-off goals |
 | SLVT share | at most 35% of cells | 25.5% | clock report |
-| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner (design targets 70 ps, 335 ps) | limits met, 74.6 ps and 336.1 ps; design targets missed | clock report |
-| IR drop | 2.5% per rail | 0.79% (5.6 mV) | sign-off |
+| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner (design targets 70 ps, 335 ps) | limits and design targets met, 66.4 ps and 329.5 ps | clock report |
+| IR drop | 2.5% per rail | 0.85% (5.9 mV) | sign-off |
 | DRC, LVS, routing | clean | clean (DRC deck on 108 of 540 windows) | sign-off |
 | slew and capacitance | Liberty's limits | met | sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,370 wires (1,090.8 um, miss) | yield rules |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,387 wires (1,081.5 um, miss) | yield rules |
 | scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | four-state run of the RTL |
 | equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | sign-off |
-| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,272 placed, 119,206 at synthesis | sign-off |
+| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,242 placed, 119,206 at synthesis | sign-off |
 | power on the workload | none set | 88.8 mW | sign-off |
 
 ## Open items
@@ -87,33 +85,22 @@ otherwise.
   and a second `--release` run on 8 jobs with less beside it passed it, with
   100 of 63,974 compare points on random runs. The cause was not traced
   (runs/r12.rst).
-- Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,370 wires
-  (1,090.8 um) on r13. Pin access is derived from the technology LEF
-  (doc/plan.rst, Floorplan), and each wire is counted by cause: 662 M5 steps
-  between M6 tracks, 1,446 landing jogs of pin via stacks, 262 runs. The
+- Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,387 wires
+  (1,081.5 um) on r14. Pin access is derived from the technology LEF
+  (doc/plan.rst, Floorplan), and each wire is counted by cause: 647 M5 steps
+  between M6 tracks, 1,473 landing jogs of pin via stacks, 267 runs. The
   detailed router does not hold a net to its M6-M7 global route and has no
   per-net layer range. Of three attempts on r10's trunk nets routed alone
   (trunk-trial runs, 8cde066), closing M2 to M5 outside the pin-access
   windows left the fewest (982), and it is not yet a flow, because the trunk
   wiring would have to be held while the other nets route.
-- On r13, core_clk insertion delay is 336.1 ps and skew 74.6 ps, within the
-  limits of 350 ps and 80 ps but over the specification's design targets of
-  335 ps and 70 ps. The global-route stage now runs the best of five
-  clock-tree trials (runs/clock-trials.rst), which brought the insertion delay
-  down by 12.6 ps from r12 and widened the skew by 3.2 ps. The trials had
-  predicted 323.5 ps and 62.6 ps from r11's difference between the global
-  route's estimate and extraction, which no longer holds once the long
-  north-east clock wires are gone (runs/r13.rst).
-- The global-route stage reads the SDC, and so picks the reference register
-  of the port budgets, before the clock refinement moves the tree. The
-  stage's repairs after the refinement therefore time the ports against a
-  register that is no longer at the mean arrival. The ECO reads the SDC again
-  on the extracted routes and writes the stage's SDC from it, which mended
-  the one hold miss that this caused on r13, but the stage itself is not
-  changed yet.
-- No views, integration figures or `--release` run have been made from r13,
+- Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12). One
+  path sets it, lane 0's staging read pointer to spectrum_tx's beat register,
+  whose capture clock the refinement brought 3.3 ps further forward than its
+  launch clock (runs/r14.rst). No fix was tried.
+- No views, integration figures or `--release` run have been made from r14,
   so the hand-off stays release 1.0 (r12).
-- The DRC deck ran on 108 of the die's 540 windows on r13; the others were
+- The DRC deck ran on 108 of the die's 540 windows on r14; the others were
   not checked.
 - Two of the five mutants that the bench leaves alive, lane 1's descriptor
   count and the hop scheduler's c0_local load, are not equivalent to the
@@ -125,8 +112,9 @@ otherwise.
   packet N-1 within a few cycles, far below the rated 1,000-cycle spacing,
   read latency_cycles 128 against the 60-cycle budget, which the
   specification states for the rated spacing.
-- CI took 48.7 minutes in the last local test (f4e8e38), against the
-  20-minute aim. Placement takes 27 of them on 8 threads (runs/ci.rst).
+- CI took 25.1 minutes on 611e3f3 (its own report) and 48.7 minutes in
+  the last local test (f4e8e38), against the 20-minute aim. Placement takes
+  27 of the local run's minutes on 8 threads (runs/ci.rst).
 - The timing models are fitted at the hand-off SDC's BUFx4 input drivers;
   their constraint arcs are scalars and do not follow a slower input slew
   (doc/integration.rst, Views).
