@@ -349,6 +349,16 @@ does not give yet.
      - 0 router violations; deck: 0 items
      - 18,836
      - r14.rst
+   * - views-r14
+     - 79898f4, ``make views FLOW_RUN=r14`` in r14's clone after its sign-off, 3 threads
+     - hand-off views and view check of r14 (pass, 0 of 34 rows off at each corner)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r14.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

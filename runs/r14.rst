@@ -180,9 +180,14 @@ pass. ``make signoff`` fails, from the pending yield-rule miss alone.
 Not done
 --------
 
-* No views, integration figures, ``--release`` or ``--record`` run were made
-  from r14. runs/signoff.csv keeps r10's figures, within the record check's
-  tolerance of r14's.
+* ``make views FLOW_RUN=r14`` ran after the own checks (3 threads, 37
+  minutes) and its view check passes: layout, routes, and the port paths of
+  the models and the netlist against the block at both corners, 0 of 34 rows
+  off at each (``VIEWS CHECK: all steps pass``). The status file repeats the
+  sign-off's PASS and the yield-rule miss. No integration figures,
+  ``--release`` or ``--record`` run were made from r14, so the hand-off stays
+  release 1.0. runs/signoff.csv keeps r10's figures, within the record
+  check's tolerance of r14's.
 * The 1 ps input margin rests on one measurement on r13. It was not measured
   again on r14.
 * The setup margin of +9.3 ps is set by one path whose clock paths the

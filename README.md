@@ -31,15 +31,15 @@ signed off**. The RTL and the outline are frozen at commit 10d7708: core
 
 Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
 layout is that of run r12, whose views, integration notes and `--release`
-run are recorded there. No views or `--release` run have been made from r13
-or r14.
+run are recorded there. The views of r14 are made and pass the view check,
+but no `--release` run or release notes have been made from it.
 
 Closed: every sign-off check on r14; scan shift, four-state reset and the
 clock report, with 329.5 ps of insertion delay and 66.4 ps of skew; the
 rebuild from committed files in one pass; hand-off views of release 1.0
 whose timing models follow the block within 10 ps; three of the five
-surviving mutants, proved equivalent. Open: trunk wiring below M6, views
-and a release run of r14, an RTL match that failed once at release 1.0, two
+surviving mutants, proved equivalent. Open: trunk wiring below M6, a
+release run of r14, an RTL match that failed once at release 1.0, two
 survivors that the specification cannot fail, DRC on all windows, and the
 CI time (see Open items).
 
@@ -98,8 +98,9 @@ row says otherwise.
   path sets it, lane 0's staging read pointer to spectrum_tx's beat register,
   whose capture clock the refinement brought 3.3 ps further forward than its
   launch clock (runs/r14.rst). No fix was tried.
-- No views, integration figures or `--release` run have been made from r14,
-  so the hand-off stays release 1.0 (r12).
+- The views of r14 pass the view check (runs/r14.rst), but no integration
+  figures, `--release` run or release notes have been made from r14, so the
+  hand-off stays release 1.0 (r12).
 - The DRC deck ran on 108 of the die's 540 windows on r14; the others were
   not checked.
 - Two of the five mutants that the bench leaves alive, lane 1's descriptor
