@@ -32,10 +32,12 @@ of hold, as r13's ECO had.
 Clock tree
 ----------
 
-Placement is identical to r13's (MD5 of 3_place.odb). The clock-tree
-database of the second stopped start differs from r13's in its MD5 but has
-the same instances, masters, locations, orientations and net connections (a
-dump of both, compared line by line). r14's global-route stage printed the
+Placement is identical to r13's (MD5 of 3_place.odb). r14's clock-tree
+database is identical to that of the second stopped start (MD5), which
+differs from r13's in its MD5 but has the same instances, masters,
+locations, orientations and net connections (a dump of both by a short
+script outside the repository, not kept, compared line by line). The cause
+of the MD5 difference was not traced. r14's global-route stage printed the
 same ``FLW-10xx`` lines as trial clock-refine4-r13 and ended at the same
 slacks:
 

@@ -94,10 +94,10 @@ row says otherwise.
   (trunk-trial runs, 8cde066), closing M2 to M5 outside the pin-access
   windows left the fewest (982), and it is not yet a flow, because the trunk
   wiring would have to be held while the other nets route.
-- Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12). One
-  path sets it, lane 0's staging read pointer to spectrum_tx's beat register,
-  whose capture clock the refinement brought 3.3 ps further forward than its
-  launch clock (runs/r14.rst). No fix was tried.
+- Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12,
+  0bf0af2). One path sets it, lane 0's staging read pointer to spectrum_tx's
+  beat register, whose capture clock the refinement brought 3.3 ps further
+  forward than its launch clock (runs/r14.rst). No fix was tried.
 - The views of r14 pass the view check (runs/r14.rst), but no integration
   figures, `--release` run or release notes have been made from r14, so the
   hand-off stays release 1.0 (r12).
