@@ -97,6 +97,22 @@ trunk-trial:
 	  YIELD_RULES_ODB=$(TRUNK_TRIAL_OUT)/trunks.odb
 	grep -E 'trunk|pin access' $(TRUNK_TRIAL_OUT)/logs/yield_rules.log
 
+# PROBES
+# Runs a script on a run's database through the flow's set-up, in a folder of its own, with the database in
+# PROBE_ODB and the folder in PROBE_OUT (make probe FLOW_RUN=r14 PROBE_SCRIPT=flow/trunk_hold.tcl PROBE_NAME=hold-r14).
+PROBE_SCRIPT ?=
+PROBE_NAME   ?= probe
+PROBE_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
+PROBE_OUT    ?= $(PROJECT_DIR)/build/$(PROBE_NAME)
+PROBE_CORES  ?= 4
+
+.PHONY: probe
+probe:
+	mkdir -p $(PROBE_OUT)
+	$(ORFS) NUM_CORES=$(PROBE_CORES) LOG_DIR=$(PROBE_OUT)/logs run RUN_SCRIPT=$(abspath $(PROBE_SCRIPT)) \
+	  RUN_LOG_NAME_STEM=$(PROBE_NAME) PROBE_ODB=$(abspath $(PROBE_ODB)) PROBE_OUT=$(abspath $(PROBE_OUT)) \
+	  PROBE_RESULTS=$(FLOW_RESULTS)
+
 # Filler cells go in after detailed routing, as the stock flow has it. The ECO then mends on extracted
 # parasitics what the estimate at global route left (hold misses of a picosecond or so, slews, port buffers)
 # and routes only the nets that it touched. It keeps the route stage's database as 5_route_pre_eco.odb.

@@ -168,6 +168,40 @@ path, a read-select buffer chain with fanouts of 34 to 98, grew by 5.5 ps
 after the new routing (reading of r12's and r13's sign-off reports, not
 repeated on r14). r12's own worst path went from +14.2 to +29.7 ps.
 
+A clean rebuild of 5a4f26f, whose flow equals 79898f4's, on another machine
+of 15 cores repeated every figure up to global routing (the same FLW-104x
+lines, 298 hold buffers, 127,242 placed cells, 18,836 um2), but its routed
+figures differed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - rebuild of 5a4f26f
+   * - setup slack, slow corner (ps)
+     - +9.3
+     - +3.4
+   * - hold slack, fast corner (ps)
+     - +5.4
+     - +5.2
+   * - trunk wires below M6
+     - 2,387 (1,081.5 um)
+     - 2,373 (1,082.5 um)
+   * - core_clk insertion delay / skew (ps)
+     - 329.5 / 66.4
+     - 329.3 / 66.3
+   * - clock-pin slew, sign-off (ps)
+     - 45.8
+     - 44.5
+
+Its worst setup path is r14's. The read pointer's four buffers in series
+(fanouts 55, 34, 98 and 71) take 345 ps from the register's clock pin to the
+last buffer's output, and the launch clock on the ungated register tree
+arrives at 334 ps against 273 ps for the capture clock behind the beat
+clock gate. So the detailed route does not repeat across machines, and
+r14's setup margin does not cover the difference.
+
 The RTL match passed, with 100 of 63,974 compare points on 64 random runs
 of 20,000 cycles, as on r13. The DRC deck ran on 108 of the die's 540
 windows.

@@ -97,7 +97,11 @@ row says otherwise.
 - Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12,
   0bf0af2). One path sets it, lane 0's staging read pointer to spectrum_tx's
   beat register, whose capture clock the refinement brought 3.3 ps further
-  forward than its launch clock (runs/r14.rst). No fix was tried.
+  forward than its launch clock (runs/r14.rst). A clean rebuild of 5a4f26f
+  (the same flow) on another machine read +3.4 ps on the same path, with
+  every figure up to global routing equal to r14's, so the routed result
+  does not repeat across machines and the margin does not cover the
+  difference.
 - The views of r14 pass the view check (runs/r14.rst), but no integration
   figures, `--release` run or release notes have been made from r14, so the
   hand-off stays release 1.0 (r12).
