@@ -478,42 +478,44 @@ once routed (13.9 ps, when a delay buffer was taken out of r8's tree), and the
 less. A rebuild of the same scripts repeats the tree exactly (run r11), so the
 margin is for a change of the netlist or the tree and not for the tools.
 
-On r10 the tree does not meet the design targets (348.7 ps and 71.4 ps). Two
-groups of sinks set the insertion delay. The ungated register tree reaches
-most of its 5,140 sinks at 280 to 300 ps but the north-east corner (history
-bank 5's SRAM and read registers) at up to 348.8 ps, behind a 118 ps slew on
-the wire from clkbuf_3_7_0_core_clk_regs to clkbuf_4_15__f_core_clk_regs_split.
-The gated tree reaches its 15,126 sinks at 282 to 347 ps, the latest behind
-the slot gates of the Doppler lanes' transform stages, some of them behind two
-delay buffers of 24 ps. Upsizing single trunk buffers on those paths moved the
-latest sink by 1.6 ps at most, because many branches end within a few ps of
-it, so the margin has to come from the structure of the top of the tree.
-Five trials at global route on r11's tree (``make clock-trial``) moved the
-north-east corner's loads to nearer ungated nets of the tree for clock gates,
-moved lane 1's sample-gate subtree root beside its gate and took out seven
-delay buffers chosen by how far they lower the sinks near the top. The
-global-route stage now makes these changes after the balance step
-(flow/clock_refine.tcl). On r13 the routed tree reads 336.1 ps of insertion
-delay and 74.6 ps of skew, so the insertion delay has 13.9 ps of margin to
-its limit and the skew 5.4 ps. Both still miss the design targets, by 1.1 ps
-and 4.6 ps. The trials had predicted 323.5 ps and 62.6 ps from r11's
-difference between the estimate and extraction, which was 28.9 ps at the
-latest sinks and 16.9 ps at the earliest. That difference came from the long
-north-east wires. Once the refinement moved those sinks, extraction read
-both ends 16.3 ps below the estimate, so at global route the spread has to be
-held to the skew target itself.
+Two groups of sinks set the insertion delay. The ungated register tree
+reaches most of its 5,140 sinks at 280 to 300 ps, and the gated tree its
+15,126 sinks at 282 to 347 ps on r10, the latest behind the slot gates of
+the Doppler lanes' transform stages and behind the long wires to the
+north-east corner (history bank 5's SRAM and read registers). Upsizing
+single trunk buffers moved the latest sink by 1.6 ps at most, because many
+branches end within a few ps of it, so the margin has to come from the
+structure of the top of the tree. The global-route stage therefore refines
+the balanced tree (flow/clock_refine.tcl, trials on r11's and r13's trees
+with ``make clock-trial``, runs/clock-trials.rst):
 
-The stage therefore ends with two more items. The slowest buffers ahead of
-the latest sinks try BUFx24 one at a time, and one stays where the latest
-sink comes earlier without a wider spread. On r13's tree that was
-delaybuf_8_core_clk, a branch point of the tree for clock gates with ten
-loads, and it took the latest sink from 352.4 to 346.4 ps on the estimate.
-Then the leaf buffers over the earliest sinks take the RVT cell of the same
-size until the spread on the estimate is within 67 ps, 3 ps under the skew
-target. On r13's tree the stage then reads 279.4 to 346.4 ps, which r13's
-difference to extraction puts at about 330 ps and 67 ps once routed. Run
-r14 routed it and reads 329.5 ps of insertion delay and 66.4 ps of skew, so
-both design targets are met, by 5.5 ps and 3.6 ps.
+* slow loads of the north-east corner move to nearer ungated nets of the
+  tree for clock gates,
+* drivers of slow nets move to the middle of their loads or take BUFx24,
+* gated subtree roots move beside their gates,
+* delay buffers come out where the sinks near the latest come earlier,
+* the slowest buffers ahead of the latest sinks try BUFx24 one at a time,
+  and
+* leaf buffers over the earliest sinks take the RVT cell of the same size
+  until the spread on the estimate is within 67 ps, 3 ps under the skew
+  target.
+
+Each change stays only where the arrivals read again after an incremental
+global route show its gain. Extraction reads the routed tree about 16 ps
+below the global route's estimate at both ends (16.3 ps at the earliest sinks
+and 16.9 ps at the latest on r14), so the stage holds the spread to the
+skew target itself and the latest sink to about 347 ps. On r14 the stage
+read 279.4 to 346.4 ps, and the routed tree reads 329.5 ps of insertion
+delay and 66.4 ps of skew, so both design targets are met, by 5.5 ps and
+3.6 ps (runs/r14.rst).
+
+Routed figures of one commit are not repeated exactly on another machine.
+A clean rebuild of 5a4f26f (the flow of r14) on another machine of 15
+cores repeated every figure up to global routing, but after detailed
+routing its setup slack differed from r14's by 5.9 ps (+3.4 against
++9.3 ps) and its trunk wires below M6 by 14 (2,373 against 2,387). We
+therefore aim the worst setup slack at about twice that difference, 12 ps
+or more.
 
 Test
 ----
