@@ -20,9 +20,11 @@ module spectrum_staging (
 );
 
   localparam int DEPTH = 12;
+  localparam int GROUP_BITS = 16;   // out_data bits per read pointer copy
 
   logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
+  logic [3:0] read_pointer;         // counter, also selects out_user and out_last
+  logic [3:0] read_pointer_next;
   logic [3:0] count;
   logic [3:0] count_next;
   logic       read;
@@ -59,9 +61,43 @@ module spectrum_staging (
     assign beat_last[entry] = last;
   end
 
-  assign out_data = beat_data[read_pointer];
+  // READ SELECT
+  // The read pointer is registered in copies, one for each 16 bits of out_data, because a single register
+  // driving all 145 bits of the beat multiplexer needed a chain of buffers that was the slowest path at
+  // 1.1 GHz. keep on the always_ff blocks stops synthesis from merging the equal registers.
+  always_comb begin
+    read_pointer_next = read_pointer;
+    if (read) begin
+      read_pointer_next = (read_pointer == 4'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      read_pointer <= '0;
+    end else begin
+      read_pointer <= read_pointer_next;
+    end
+  end
+
   assign out_user = beat_user[read_pointer];
   assign out_last = beat_last[read_pointer];
+
+  for (genvar group = 0; group < 128 / GROUP_BITS; group++) begin : g_select
+    logic [3:0] read_pointer_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || clear) begin
+        read_pointer_copy <= '0;
+      end else begin
+        read_pointer_copy <= read_pointer_next;
+      end
+    end
+
+    assign out_data[GROUP_BITS * group +: GROUP_BITS] = beat_data[read_pointer_copy][GROUP_BITS * group +: GROUP_BITS];
+  end
 
   // POINTERS AND COUNT
   // room is registered from the next count, so the lane pipeline stops one
@@ -78,16 +114,12 @@ module spectrum_staging (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       write_pointer <= '0;
-      read_pointer <= '0;
       count <= '0;
       room <= 1'b1;
       out_valid <= 1'b0;
     end else begin
       if (write) begin
         write_pointer <= (write_pointer == 4'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (read) begin
-        read_pointer <= (read_pointer == 4'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
       room <= count_next != 4'(DEPTH);
