@@ -1,6 +1,8 @@
 include = "signoff/mse.limits.toml"
 design = "design.json"
-patience = 4
+# Every tool's time-out, times 8. The first --release run of r12 failed the RTL match on the same files
+# that passed twice before and after, under the heaviest load of the three (runs/r12.rst, Release verdict).
+patience = 8
 
 # The flow run whose results are judged: build/flow by default (make FLOW_RUN=NAME, signoff run -D run=NAME).
 [vars]
