@@ -310,7 +310,7 @@ does not give yet.
      - \-
      - clock-trials.rst
    * - ref-pick-r13
-     - sessions on r13's routed database with sign-off's parasitics (scripts not kept)
+     - sessions on r13's routed database with sign-off's parasitics (scripts then not kept, repeated by scripts/reference_pick.tcl with the same figures)
      - reference registers of the port budgets, both corners against each alone (0.6 ps at the fast corner)
      - \-
      - \-
@@ -359,6 +359,26 @@ does not give yet.
      - \-
      - \-
      - r14.rst
+   * - analysis-r14
+     - 55ed67b, on r14's databases, 2 threads
+     - scripts/clock_path.tcl, reference_pick.tcl and db_compare.py on r14 (ECO input margin 0.43 ps of 1 ps used; r13 and r14 clock-tree databases equal in content)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r14.rst
+   * - rtl-repeat-r14
+     - 51f5e23, ``signoff run --only rtl -D run=r14 -j 1`` beside five probes (load 12 to 15)
+     - RTL match of r14 (pass in 441 s, 100 of 63,974 points on random cycles)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r12.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

@@ -429,7 +429,8 @@ flow rebuilds exactly:
 * ``upsize`` gives BUFx24 to tree buffers ahead of the latest sinks.
 
 We read the clock path of the latest sink on the first trial's global-route
-database (a short script outside the repository, not kept). From the port it
+database (a short script then outside the repository; scripts/clock_path.tcl
+now does the same reading). From the port it
 runs through ``clkbuf_0_core_clk`` (46.7 ps), ``delaybuf_8_core_clk``
 (50.4 ps, ten loads and 50.1 fF), a leaf buffer whose input sees its 58 ps of
 slew (46.2 ps), the stage's own delay buffer, the slot gate and two levels of

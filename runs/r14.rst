@@ -35,9 +35,12 @@ Clock tree
 Placement is identical to r13's (MD5 of 3_place.odb). r14's clock-tree
 database is identical to that of the second stopped start (MD5), which
 differs from r13's in its MD5 but has the same instances, masters,
-locations, orientations and net connections (a dump of both by a short
-script outside the repository, not kept, compared line by line). The cause
-of the MD5 difference was not traced. r14's global-route stage printed the
+locations, orientations and net connections: scripts/db_compare.py finds
+the same 132,519 instances, 722,633 pins and 318 ports in both with no
+difference (the record first rested on a dump by a script that was not
+kept). Two hold buffers of bank 5 (hold13118 and hold13119) and their nets
+have swapped database ids, which fits the 76 bytes in which the files
+differ. That this is the only cause was not shown. r14's global-route stage printed the
 same ``FLW-10xx`` lines as trial clock-refine4-r13 and ended at the same
 slacks:
 
@@ -81,6 +84,17 @@ Both design targets (335 ps and 70 ps) are now met, by 5.5 ps and 3.6 ps.
 The prediction from r13's difference between the estimate and extraction
 was 330.1 ps and 67.0 ps.
 
+scripts/clock_path.tcl (run analysis-r14) reads the latest sink's clock
+path on both ends. On the global-routed database, with a new estimate, the
+latest sink is bank 3's SRAM clock pin at 348.0 ps, behind
+clkbuf_4_14__f_core_clk_regs (8 loads, 40.0 fF, 64.4 ps) and
+sram_clock_buffer_5 (63.6 ps). That is 1.6 ps later than the stage's own
+last reading of the same net (FLW-1030, 346.4 ps), which was not traced. On
+the final database with its SPEF the latest sink is lane 0's
+g_stage[2] g_slot[2].value_i[14] at 329.5 ps, as in the clock report,
+behind delaybuf_8_core_clk, now BUFx24 with 10 loads, 46.7 fF and a 42.0 ps
+stage.
+
 Port reference and ECO
 ----------------------
 
@@ -91,7 +105,8 @@ u_history/u_packer2/field_data[2][19] from before the refinement.
 
 The ECO's 1 ps input hold margin comes from a measurement on r13's routed
 database with sign-off's own parasitics (sessions in
-build/ref-pick, scripts not kept in the repository). With both corners
+build/ref-pick, scripts then not kept; scripts/reference_pick.tcl now
+repeats it and gives the same 0.6 ps and 1.8 ps on r13). With both corners
 loaded, the reference register nearest the mean differs from the one that
 sign-off picks at each corner alone, for both clocks at both corners, but
 the early arrivals at the fast corner differ by 0.6 ps at most (core_clk,
@@ -224,7 +239,12 @@ Not done
   ``--release`` or ``--record`` run were made from r14, so the hand-off stays
   release 1.0. runs/signoff.csv keeps r10's figures, within the record
   check's tolerance of r14's.
-* The 1 ps input margin rests on one measurement on r13. It was not measured
-  again on r14.
+* The 1 ps input margin was measured again on r14 with
+  scripts/reference_pick.tcl (final database and SPEF, 2 threads). The
+  two-corner pick's early arrival less the one-corner pick's is -0.463 ps
+  (core_clk) and +0.432 ps (fabric_clk) at the fast corner, and +0.507 and
+  -0.219 ps at the slow corner, so the margin covers it with 0.57 ps to
+  spare. The sign-off's own final database and parasitics give the same
+  figures. Input hold slacks were not read again.
 * The setup margin of +9.3 ps is set by one path whose clock paths the
   refinement changed. No fix for it was tried.
