@@ -13,13 +13,15 @@
 #   upsize     BUFx24 in place of the slowest tree buffers ahead of the sinks within 3 ps of the latest
 #   lift       a slower threshold voltage (SLVT to RVT, then RVT to LVT) for the drivers of the leaf nets
 #              whose sinks come more than 67 ps before the latest, and only those
+#   guard      not a change: every item above also puts back a change through which a setup path falls
+#              under the setup margin (SETUP GUARD below)
 # Each change is kept only where the arrivals read again after an incremental global route show its gain.
 # The flow runs trial 4 on r11's tree (runs/clock-trials.rst), "parents centres drivers gates excess", followed
 # by "upsize lift" from the trials on r13's tree (flow/config.mk); the others stay for make clock-trial. An
 # empty list leaves the balanced tree as it is.
 set trial [expr {[info exists ::env(MSE_CLOCK_REFINE)] ? $::env(MSE_CLOCK_REFINE) : ""}]
 foreach item $trial {
-  if {$item ni {repeaters parents pull centres drivers gates takeout excess upsize lift}} {
+  if {$item ni {repeaters parents pull centres drivers gates takeout excess upsize lift guard}} {
     utl::error FLW 1020 "Unknown clock refinement '$item'."
   }
 }
@@ -115,6 +117,285 @@ proc buffer_delay {inst} {
                 [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
 }
 
+proc excess_over {arrivals threshold} {
+  set total 0.0
+  foreach arrival [dict values $arrivals] {
+    if {$arrival > $threshold} {
+      set total [expr {$total + $arrival - $threshold}]
+    }
+  }
+  return $total
+}
+
+# SETUP GUARD
+# On r14 the excess item took a delay buffer out of both clock paths of the worst setup path (lane 0's staging
+# read pointer to spectrum_tx's beat register), and its capture clock came 3.3 ps further forward than its
+# launch clock. Before each item the guard notes every setup path end within 100 ps of the margin, one per
+# endpoint, with the arrivals of its launch and capture clock pins on the global route's estimate. After each
+# change on trial, the changes ahead of either clock pin of an endpoint are put back where it ends under the
+# margin and more than 1 ps below the slack noted. The margin is the plan's aim for the worst setup slack
+# (section Floorplan), twice the 5.9 ps by which two builds of one commit differed. Where no path comes near
+# the margin, the guard reads nothing and changes nothing.
+# The flow's list leaves the guard out. On r14's tree (trial clock-guard-r14) it put back eight changes for
+# three endpoints that ended above the margin after repair without it, the latest sink came 16.2 ps later on
+# the estimate and hold repair took 638 buffers against 298. The read pointer's copies in the RTL shorten that
+# path's data side instead.
+# The stage sources this file inside a procedure, so the guard keeps its state in a global array.
+array set ::setup_guard {margin 12.0 window 100.0 watch {} reads 0 put_back 0 time 0 sink_of {}}
+set ::setup_guard(on) [expr {"guard" in $trial}]
+foreach iterm $sinks {
+  dict set ::setup_guard(sink_of) [$iterm getInst] $iterm
+}
+
+proc note_setup {label arrivals} {
+  global setup_guard
+  if {!$setup_guard(on)} {
+    return
+  }
+  set margin $setup_guard(margin)
+  set sink_of $setup_guard(sink_of)
+  set start [clock milliseconds]
+
+  # Everything is read from the path ends before any other timing query, which frees them: a startpoint read
+  # after a slack read crashed OpenROAD.
+  set worst {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+                      -slack_max [expr {$margin + $setup_guard(window)}]] {
+    set endpoint [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    if {![dict exists $worst $endpoint] || $slack < [lindex [dict get $worst $endpoint] 0]} {
+      dict set worst $endpoint [list $slack [get_property $path_end startpoint]]
+    }
+  }
+
+  # Clock pins of each path: a sink's own, or a clock gate's for its enable
+  set watch {}
+  set below {}
+  set under 0
+  dict for {endpoint entry} $worst {
+    lassign $entry slack startpoint
+    set ends {}
+    foreach pin [list $endpoint $startpoint] {
+      set clock ""
+      set sink ""
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        set inst [$iterm getInst]
+        if {[dict exists $sink_of $inst]} {
+          set sink [dict get $sink_of $inst]
+          set clock [pin_of $sink]
+        } elseif {[string match ICG* [[$inst getMaster] getName]] && $pin eq $endpoint} {
+          if {![dict exists $below $inst]} {
+            dict set below $inst [lindex [sinks_below $inst $arrivals] 0]
+          }
+          set sink [dict get $below $inst]
+          set clock [pin_of [$inst findITerm CLK]]
+        }
+      }
+      lappend ends $clock $sink [expr {$clock eq "" ? 0.0 : [get_property $clock arrival_max_rise]}]
+    }
+    lassign $ends capture capture_sink capture_arrival launch launch_sink launch_arrival
+    if {$capture ne "" || $launch ne ""} {
+      lappend watch [list $endpoint $slack $capture $launch $capture_sink $launch_sink $capture_arrival \
+        $launch_arrival]
+    }
+    incr under [expr {$slack < $margin}]
+  }
+  set setup_guard(watch) $watch
+  set time [expr {[clock milliseconds] - $start}]
+  incr setup_guard(time) $time
+  utl::info FLW 1019 [format "Setup guard before %s: %d endpoints within %.0f ps of slack, %d under %.1f ps\
+    (%.1f s)." $label [llength $watch] [expr {$margin + $setup_guard(window)}] $under $margin \
+    [expr {$time / 1000.0}]]
+}
+
+# Watched endpoints under the margin and more than 1 ps below their noted slack, each with its slack and how
+# it was found. The shift of an endpoint's clock pins predicts its slack. A read times the whole design again,
+# so only an endpoint that the shift brings within 5 ps of the margin is read, and one that it takes more than
+# 5 ps under the margin by a loss of more than 5 ps counts as lost unread. The 5 ps cover the derates (a
+# capture clock is timed early, about 10% under the late arrival read here) and the clock slew's effect on
+# clock-to-output and setup time.
+# For a single change, one endpoint lost unread is enough and the others are not read.
+proc setup_losses {single} {
+  global setup_guard
+  set margin $setup_guard(margin)
+  set start [clock milliseconds]
+  set now {}
+  set losses {}
+  set unsure {}
+  foreach path $setup_guard(watch) {
+    lassign $path endpoint noted capture launch capture_sink launch_sink capture_before launch_before
+    set shift 0.0
+    foreach pin [list $capture $launch] before [list $capture_before $launch_before] sign {1 -1} {
+      if {$pin eq ""} {
+        continue
+      }
+      if {![dict exists $now $pin]} {
+        dict set now $pin [get_property $pin arrival_max_rise]
+      }
+      set shift [expr {$shift + $sign * ([dict get $now $pin] - $before)}]
+    }
+    set predicted [expr {$noted + $shift}]
+    if {$shift >= -1.0 || $predicted >= $margin + 5.0} {
+      continue
+    }
+    if {$shift < -5.0 && $predicted < $margin - 5.0} {
+      lappend losses [list {*}$path $predicted "from its clock pins"]
+    } else {
+      lappend unsure $path
+    }
+  }
+  if {!$single || [llength $losses] == 0} {
+    foreach path $unsure {
+      incr setup_guard(reads)
+      set slack [get_property [lindex $path 0] slack_max]
+      if {$slack < $margin && $slack < [lindex $path 1] - 1.0} {
+        lappend losses [list {*}$path $slack "read"]
+      }
+    }
+  }
+  incr setup_guard(time) [expr {[clock milliseconds] - $start}]
+  return $losses
+}
+
+proc report_losses {name losses} {
+  global setup_guard
+  incr setup_guard(put_back)
+  set worst [lindex [lsort -real -index end-1 $losses] 0]
+  lassign $worst endpoint noted capture launch
+  utl::info FLW 1039 [format "Setup guard puts back %s: %d endpoints under %.1f ps and below their slack before\
+    the item, the worst %s at %.1f ps (%s; %.1f ps before, launched from %s)." $name [llength $losses] \
+    $setup_guard(margin) [get_full_name $endpoint] [lindex $worst end-1] [lindex $worst end] $noted \
+    [expr {$launch eq "" ? "a port" : [get_full_name $launch]}]]
+}
+
+# The entries of a batch (the sinks behind each change at end-1) ahead of a clock pin of a lost endpoint, other
+# than those in back.
+proc guarded {entries back losses} {
+  set owners {}
+  foreach loss $losses {
+    lassign $loss endpoint noted capture launch capture_sink launch_sink
+    foreach sink [list $capture_sink $launch_sink] {
+      if {$sink ne ""} {
+        dict lappend owners $sink $loss
+      }
+    }
+  }
+  set guarded {}
+  foreach entry $entries {
+    if {$entry in $back} {
+      continue
+    }
+    set own {}
+    foreach sink [lindex $entry end-1] {
+      if {[dict exists $owners $sink]} {
+        lappend own {*}[dict get $owners $sink]
+      }
+    }
+    if {[llength $own] > 0} {
+      report_losses [[lindex $entry 0] getName] [lsort -unique $own]
+      lappend guarded $entry
+    }
+  }
+  return $guarded
+}
+
+# TAKE-OUT ON TRIAL
+# Both take-out items try at most twelve candidates ({inst {delay behind}}) one at a time, the best estimate of
+# their rule first. Rule latest aims at the latest sink, rule excess at the excess of the sinks within 10 ps of
+# it. A buffer goes back unless the arrivals read again meet the rule with the spread within 82 ps (or within
+# the spread before, if wider). Returns the arrivals and the names of the buffers taken out.
+proc take_out_on_trial {rule candidates arrivals sinks} {
+  set spread_limit 82.0
+  set removed {}
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    lassign [spread_of $arrivals] earliest latest
+    set allowed [expr {max($spread_limit, $latest - $earliest)}]
+    set threshold [expr {$latest - 10.0}]
+    set excess [excess_over $arrivals $threshold]
+    set ranked [lsort -real -stride 2 -index 1 -decreasing $arrivals]
+
+    # Best candidate by the estimate
+    set best ""
+    dict for {inst entry} $candidates {
+      lassign $entry delay behind
+      set moved {}
+      set gain 0.0
+      foreach iterm $behind {
+        dict set moved $iterm 1
+        set arrival [dict get $arrivals $iterm]
+        set gain [expr {$gain + max(0.0, $arrival - $threshold) - max(0.0, $arrival - $delay - $threshold)}]
+      }
+      if {$rule eq "excess" && $gain < 10.0} {
+        continue
+      }
+      lassign [range_without $ranked $moved $behind $arrivals $delay] low high
+      if {$high - $low > $allowed} {
+        continue
+      }
+      if {$rule eq "latest"} {
+        set better [expr {$high < $latest - 1.0 && ($best eq "" || $high < $best_high - 1e-3 ||
+          (abs($high - $best_high) <= 1e-3 && [llength $behind] < $best_count))}]
+      } else {
+        set better [expr {$high <= $latest && ($best eq "" || $gain > $best_gain)}]
+      }
+      if {$better} {
+        set best $inst
+        set best_high $high
+        set best_gain $gain
+        set best_count [llength $behind]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+
+    # Take it out and judge
+    set name [$best getName]
+    lassign [dict get $candidates $best] delay behind
+    dict unset candidates $best
+    route_changes {
+      set record [take_out $best]
+    }
+    set measured [sink_arrivals $sinks]
+    lassign [spread_of $measured] low high
+    if {$rule eq "latest"} {
+      set kept [expr {$high <= $latest - 1.0 && $high - $low <= $allowed + 0.5}]
+    } else {
+      set after [excess_over $measured $threshold]
+      set kept [expr {$after <= $excess - 1.0 && $high <= $latest + 0.5 && $high - $low <= $allowed + 0.5}]
+    }
+    if {$kept && [llength [set losses [setup_losses 1]]] > 0} {
+      report_losses $name $losses
+      set kept 0
+    }
+    if {$rule eq "latest"} {
+      utl::info FLW 1028 [format "%s %s (%.1f ps, %d sinks behind it): estimated latest %.1f ps, read %.1f to\
+        %.1f ps (spread %.1f ps)." [expr {$kept ? "Took out" : "Kept"}] $name $delay [llength $behind] \
+        $best_high $low $high [expr {$high - $low}]]
+    } else {
+      utl::info FLW 1041 [format "%s %s (%.1f ps, %d sinks behind it): excess over %.1f ps estimated %.0f ps\
+        less, read %.0f to %.0f ps; sinks from %.1f to %.1f ps (spread %.1f ps)." \
+        [expr {$kept ? "Took out" : "Kept"}] $name $delay [llength $behind] $threshold $best_gain $excess $after \
+        $low $high [expr {$high - $low}]]
+    }
+    if {$kept} {
+      lappend removed $name
+      set arrivals $measured
+      # The delays of the buffers left behind or ahead of it changed.
+      dict for {inst entry} $candidates {
+        dict set candidates $inst [list [buffer_delay $inst] [lindex $entry 1]]
+      }
+    } else {
+      route_changes {
+        put_back $record
+      }
+      set arrivals [sink_arrivals $sinks]
+    }
+  }
+  return [list $arrivals $removed]
+}
+
 # CHANGES ON TRIAL
 # Each entry begins {inst ... behind before}: the sinks behind the changed cell and their latest arrival. A
 # change stays where that latest comes at least gain ps earlier; the others are undone. Both return the
@@ -135,6 +416,7 @@ proc place_on_trial {moves sinks gain} {
     if {[latest_of [lindex $move end-1] $applied] <= [lindex $move end] - $gain} continue
     set move
   }]
+  lappend back {*}[guarded $moves $back [setup_losses 0]]
   if {[llength $back] > 0} {
     route_changes {
       foreach move $back {
@@ -165,6 +447,7 @@ proc swap_on_trial {swaps sinks gain} {
     if {[latest_of [lindex $swap end-1] $applied] <= [lindex $swap end] - $gain} continue
     set swap
   }]
+  lappend back {*}[guarded $swaps $back [setup_losses 0]]
   if {[llength $back] > 0} {
     route_changes {
       foreach swap $back {
@@ -235,6 +518,7 @@ if {"repeaters" in $trial || "parents" in $trial || "drivers" in $trial} {
 # to the centre of its slow loads, which move onto it. All are placed in one step, and a repeater is taken out
 # again unless the latest sink behind its loads comes at least 1 ps earlier.
 if {"repeaters" in $trial} {
+  note_setup repeaters $arrivals
   set plans {}
   foreach entry $slow_nets {
     lassign $entry driver net slow behind whole
@@ -276,17 +560,18 @@ if {"repeaters" in $trial} {
   }
 
   set measured [sink_arrivals $sinks]
-  set removed {}
+  set removed [lmap entry $added {
+    if {[latest_of [lindex $entry 4] $measured] <= [lindex $entry end] - 1.0} continue
+    set entry
+  }]
+  lappend removed {*}[guarded $added $removed [setup_losses 0]]
   foreach entry $added {
     lassign $entry repeater net output slow behind before
     set after [latest_of $behind $measured]
-    set kept [expr {$after <= $before - 1.0}]
+    set kept [expr {$entry ni $removed}]
     utl::info FLW 1023 [format "%s %s on %s (driver %s, %d loads, %d sinks): latest sink behind them %.1f ps,\
       %.1f ps with it." [expr {$kept ? "Kept" : "Took out"}] [$repeater getName] [$net getName] \
       [[driver_of $net] getName] [llength $slow] [llength $behind] $before $after]
-    if {!$kept} {
-      lappend removed $entry
-    }
   }
   if {[llength $removed] > 0} {
     route_changes {
@@ -319,6 +604,7 @@ if {"repeaters" in $trial} {
 # a move is kept when the latest sink behind the load comes at least 1 ps earlier, the tree's latest sink
 # comes no later and the spread stays within 82 ps (or within the spread before, if wider).
 if {"parents" in $trial} {
+  note_setup parents $arrivals
   set spread_limit 82.0
   set ungated {}
   set queue [list [[$block findBTerm core_clk] getNet]]
@@ -425,6 +711,10 @@ if {"parents" in $trial} {
     lassign [spread_of $measured] low high
     set after [latest_of $behind $measured]
     set kept [expr {$after <= $before - 1.0 && $high <= $latest + 0.5 && $high - $low <= $allowed + 0.5}]
+    if {$kept && [llength [set losses [setup_losses 1]]] > 0} {
+      report_losses [[$iterm getInst] getName] $losses
+      set kept 0
+    }
     utl::info FLW 1035 [format "%s %s from %s to %s (estimated %.1f ps): latest sink behind it %.1f ps, %.1f ps\
       moved; sinks from %.1f to %.1f ps." [expr {$kept ? "Moved" : "Left"}] [[$iterm getInst] getName] \
       [$old_net getName] [$best getName] $best_shift $before $after $low $high]
@@ -449,6 +739,7 @@ if {"parents" in $trial} {
 # its driver, so that it drives half of the way alone and its driver's net gets shorter. All move in one step,
 # and a buffer goes back unless the latest sink behind it comes at least 1 ps earlier.
 if {"pull" in $trial} {
+  note_setup pull $arrivals
   set moves {}
   foreach inst [$block getInsts] {
     if {![tree_buffer $inst]} {
@@ -491,6 +782,7 @@ if {"pull" in $trial} {
 # 20 um from it, which shortens its longest branch and lengthens its own input, both trunk nets. All move in
 # one step, and a driver goes back unless the latest sink behind it comes at least 1 ps earlier.
 if {"centres" in $trial} {
+  note_setup centres $arrivals
   set moves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -553,6 +845,7 @@ if {"centres" in $trial} {
 # driver's resistance for about twice its input load. All are swapped in one step, and a driver goes back to
 # BUFx12 unless the latest sink behind it comes at least 1 ps earlier.
 if {"drivers" in $trial} {
+  note_setup drivers $arrivals
   set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
   set swaps {}
   foreach entry $slow_nets {
@@ -578,6 +871,7 @@ if {"drivers" in $trial} {
 # moves beside it, so that the buffer drives the long wire. All move in one step, and a buffer goes back unless
 # the latest sink behind its gate comes at least 1 ps earlier.
 if {"gates" in $trial} {
+  note_setup gates $arrivals
   set moves {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -629,60 +923,10 @@ if {"gates" in $trial} {
 # balance step, best estimate first, and kept if the measured latest sink comes at least 1 ps earlier within
 # the spread allowed. At most twelve are tried.
 if {"takeout" in $trial} {
-  set spread_limit 82.0
+  note_setup takeout $arrivals
   set candidates [take_out_candidates $arrivals]
   utl::info FLW 1027 "[dict size $candidates] candidate buffers in core_clk's tree."
-
-  set removed {}
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
-    lassign [spread_of $arrivals] earliest latest
-    set allowed [expr {max($spread_limit, $latest - $earliest)}]
-    set ranked [lsort -real -stride 2 -index 1 -decreasing $arrivals]
-    set best ""
-    dict for {inst entry} $candidates {
-      lassign $entry delay behind
-      set moved {}
-      foreach iterm $behind {
-        dict set moved $iterm 1
-      }
-      lassign [range_without $ranked $moved $behind $arrivals $delay] low high
-      if {$high < $latest - 1.0 && $high - $low <= $allowed &&
-          ($best eq "" || $high < $best_high - 1e-3 ||
-           (abs($high - $best_high) <= 1e-3 && [llength $behind] < $best_count))} {
-        set best $inst
-        set best_high $high
-        set best_count [llength $behind]
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    set name [$best getName]
-    lassign [dict get $candidates $best] delay behind
-    dict unset candidates $best
-    route_changes {
-      set record [take_out $best]
-    }
-    set measured [sink_arrivals $sinks]
-    lassign [spread_of $measured] low high
-    set kept [expr {$high <= $latest - 1.0 && $high - $low <= $allowed + 0.5}]
-    utl::info FLW 1028 [format "%s %s (%.1f ps, %d sinks behind it): estimated latest %.1f ps, read %.1f to\
-      %.1f ps (spread %.1f ps)." [expr {$kept ? "Took out" : "Kept"}] $name $delay [llength $behind] $best_high \
-      $low $high [expr {$high - $low}]]
-    if {$kept} {
-      lappend removed $name
-      set arrivals $measured
-      # The delays of the buffers left behind or ahead of it changed.
-      dict for {inst entry} $candidates {
-        dict set candidates $inst [list [buffer_delay $inst] [lindex $entry 1]]
-      }
-    } else {
-      route_changes {
-        put_back $record
-      }
-      set arrivals [sink_arrivals $sinks]
-    }
-  }
+  lassign [take_out_on_trial latest $candidates $arrivals $sinks] arrivals removed
   report_arrivals 1029 "after taking out [llength $removed] more buffers" $arrivals
 }
 
@@ -694,79 +938,13 @@ if {"takeout" in $trial} {
 # no later and the spread stays within 82 ps. The threshold follows the latest sink as it comes down.
 # Candidates, order and limit are those of the take-out above.
 if {"excess" in $trial} {
-  set spread_limit 82.0
+  note_setup excess $arrivals
   set candidates [take_out_candidates $arrivals]
   utl::info FLW 1040 "[dict size $candidates] candidate buffers in core_clk's tree."
-
-  proc excess_over {arrivals threshold} {
-    set total 0.0
-    foreach arrival [dict values $arrivals] {
-      if {$arrival > $threshold} {
-        set total [expr {$total + $arrival - $threshold}]
-      }
-    }
-    return $total
-  }
-
-  set removed {}
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
-    lassign [spread_of $arrivals] earliest latest
-    set allowed [expr {max($spread_limit, $latest - $earliest)}]
-    set threshold [expr {$latest - 10.0}]
-    set excess [excess_over $arrivals $threshold]
-    set ranked [lsort -real -stride 2 -index 1 -decreasing $arrivals]
-    set best ""
-    dict for {inst entry} $candidates {
-      lassign $entry delay behind
-      set moved {}
-      set gain 0.0
-      foreach iterm $behind {
-        dict set moved $iterm 1
-        set arrival [dict get $arrivals $iterm]
-        set gain [expr {$gain + max(0.0, $arrival - $threshold) - max(0.0, $arrival - $delay - $threshold)}]
-      }
-      if {$gain < 10.0} {
-        continue
-      }
-      lassign [range_without $ranked $moved $behind $arrivals $delay] low high
-      if {$high <= $latest && $high - $low <= $allowed && ($best eq "" || $gain > $best_gain)} {
-        set best $inst
-        set best_gain $gain
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    set name [$best getName]
-    lassign [dict get $candidates $best] delay behind
-    dict unset candidates $best
-    route_changes {
-      set record [take_out $best]
-    }
-    set measured [sink_arrivals $sinks]
-    lassign [spread_of $measured] low high
-    set after [excess_over $measured $threshold]
-    set kept [expr {$after <= $excess - 1.0 && $high <= $latest + 0.5 && $high - $low <= $allowed + 0.5}]
-    utl::info FLW 1041 [format "%s %s (%.1f ps, %d sinks behind it): excess over %.1f ps estimated %.0f ps less,\
-      read %.0f to %.0f ps; sinks from %.1f to %.1f ps (spread %.1f ps)." [expr {$kept ? "Took out" : "Kept"}] \
-      $name $delay [llength $behind] $threshold $best_gain $excess $after $low $high [expr {$high - $low}]]
-    if {$kept} {
-      lappend removed $name
-      set arrivals $measured
-      dict for {inst entry} $candidates {
-        dict set candidates $inst [list [buffer_delay $inst] [lindex $entry 1]]
-      }
-    } else {
-      route_changes {
-        put_back $record
-      }
-      set arrivals [sink_arrivals $sinks]
-    }
-  }
+  lassign [take_out_on_trial excess $candidates $arrivals $sinks] arrivals removed
   report_arrivals 1042 "after taking out [llength $removed] buffers by excess" $arrivals
 }
 
-# The twenty latest leaf nets, for the record.
 # LATEST SINKS
 # On r13 the latest sinks were the leaves of one gated subtree in lane 0 (stage 2 twiddle pairs), 352.4 ps on
 # the estimate and 336.1 ps extracted, against the design target of 335 ps. On their path the slowest stage
@@ -775,6 +953,7 @@ if {"excess" in $trial} {
 # sink comes at least 0.5 ps earlier and the spread does not widen; otherwise the buffer goes back and every
 # cell that the legalizer moved returns to where it stood. At most eight are tried.
 if {"upsize" in $trial} {
+  note_setup upsize $arrivals
   set strong_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
   lassign [spread_of $arrivals] earliest latest
   set candidates {}
@@ -803,6 +982,10 @@ if {"upsize" in $trial} {
     set measured [sink_arrivals $sinks]
     lassign [spread_of $measured] low high
     set kept [expr {$high <= $latest - 0.5 && $high - $low <= $latest - $earliest + 0.5}]
+    if {$kept && [llength [set losses [setup_losses 1]]] > 0} {
+      report_losses [$inst getName] $losses
+      set kept 0
+    }
     utl::info FLW 1045 [format "%s %s (%.1f ps, %d sinks behind it): sinks from %.1f to %.1f ps in BUFx24." \
       [expr {$kept ? "Upsized" : "Kept"}] [$inst getName] $delay $count $low $high]
     if {$kept} {
@@ -831,6 +1014,7 @@ if {"upsize" in $trial} {
 # where the earliest sink behind it comes at least 0.5 ps later and its latest stays 5 ps clear of the tree's
 # latest; a round is undone unless the spread narrows.
 if {"lift" in $trial} {
+  note_setup lift $arrivals
   set spread_target 67.0
   foreach {from to} {SL R R L} {
     lassign [spread_of $arrivals] earliest latest
@@ -870,6 +1054,7 @@ if {"lift" in $trial} {
       }
     }
     set measured [sink_arrivals $sinks]
+    set applied $measured
     set back {}
     foreach swap $swaps {
       lassign $swap driver master slower behind before
@@ -878,6 +1063,7 @@ if {"lift" in $trial} {
         lappend back $swap
       }
     }
+    lappend back {*}[guarded $swaps $back [setup_losses 0]]
     if {[llength $back] > 0} {
       route_changes {
         foreach swap $back {
@@ -900,7 +1086,7 @@ if {"lift" in $trial} {
       lassign $swap driver master slower behind before
       utl::info FLW 1047 [format "%s %s (%s, %d sinks): earliest sink behind it %.1f ps, %.1f ps in %s." \
         [expr {$swap in $back ? "Kept" : "Slowed"}] [$driver getName] [$master getName] [llength $behind] \
-        $before [tcl::mathfunc::min {*}[lmap sink $behind { dict get $measured $sink }]] [$slower getName]]
+        $before [tcl::mathfunc::min {*}[lmap sink $behind { dict get $applied $sink }]] [$slower getName]]
     }
     set arrivals $measured
     report_arrivals 1048 "after [expr {[llength $swaps] - [llength $back]}] leaf drivers from $from to $to" \
@@ -908,6 +1094,12 @@ if {"lift" in $trial} {
   }
 }
 
+if {$::setup_guard(on)} {
+  utl::info FLW 1019 [format "Setup guard: %d changes put back, %d endpoints read again, %.1f s in all." \
+    $::setup_guard(put_back) $::setup_guard(reads) [expr {$::setup_guard(time) / 1000.0}]]
+}
+
+# The latest leaf nets, for the record.
 set by_net {}
 dict for {iterm arrival} $arrivals {
   set name [[$iterm getNet] getName]

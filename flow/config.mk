@@ -82,7 +82,8 @@ export HOLD_SLACK_MARGIN      = 10
 # their loads and BUFx24 drivers where they gain, gated subtree roots beside their gates, and delay buffers
 # taken out by the excess of the sinks near the latest. BUFx24 for the slowest buffers ahead of the latest
 # sinks and slower leaf drivers over the earliest then aim at the clock design targets of doc/plan.rst.
-# make clock-trial gives another list.
+# make clock-trial gives another list, with "guard" for the setup guard of flow/clock_refine.tcl, which the
+# flow leaves out (it cost 16 ps of insertion delay on r14's tree).
 export MSE_CLOCK_REFINE     ?= parents centres drivers gates excess upsize lift
 export PRE_GLOBAL_ROUTE_TCL  = $(MSE_PROJECT_DIR)/flow/global_route_stage.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MSE_PROJECT_DIR)/flow/global_route_report.tcl

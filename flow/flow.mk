@@ -210,5 +210,5 @@ clock-trial:
 	  POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/clock_trial.tcl do-5_1_grt
 	-$(MAKE) --no-print-directory clock-report CLOCK_REPORT_ODB=$(CLOCK_TRIAL_RESULTS)/5_1_grt.odb \
 	  CHECK_WORK=$(CLOCK_TRIAL_WORK)
-	grep -E 'FLW-(100[3-7]|10[2-4][0-9])|^CLOCK TRIAL|hold buffers\.|^Total +[0-9]+ +[0-9]+' \
+	grep -E 'FLW-(100[3-7]|1019|10[2-4][0-9])|^CLOCK TRIAL|hold buffers\.|^Total +[0-9]+ +[0-9]+' \
 	  $(CLOCK_TRIAL_WORK)/logs/asap7/mse/base/5_1_grt.log
