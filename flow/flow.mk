@@ -108,8 +108,8 @@ PROBE_CORES  ?= 4
 
 .PHONY: probe
 probe:
-	mkdir -p $(PROBE_OUT)
-	$(ORFS) NUM_CORES=$(PROBE_CORES) LOG_DIR=$(PROBE_OUT)/logs run RUN_SCRIPT=$(abspath $(PROBE_SCRIPT)) \
+	mkdir -p $(abspath $(PROBE_OUT))
+	$(ORFS) NUM_CORES=$(PROBE_CORES) LOG_DIR=$(abspath $(PROBE_OUT))/logs run RUN_SCRIPT=$(abspath $(PROBE_SCRIPT)) \
 	  RUN_LOG_NAME_STEM=$(PROBE_NAME) PROBE_ODB=$(abspath $(PROBE_ODB)) PROBE_OUT=$(abspath $(PROBE_OUT)) \
 	  PROBE_RESULTS=$(FLOW_RESULTS)
 
