@@ -194,3 +194,54 @@ built. Each row names the run or test that covers it.
      - The incremental global router had already removed them during the
        repairs. The log now counts the nets by who removed their wires.
      - reproduction of r10's ECO (43 nets: 26 by the router, 17 new)
+   * - The detailed router has no per-net layer range, so clock trunk nets
+       take M2 to M5 beyond pin access wherever their cost says so, even
+       inside another trunk pin's window (2,387 wires on r14, 982 at best
+       with windows shared by every net).
+     - serious
+     - Trunk nets are routed alone before the other nets, in groups whose
+       pin-access windows do not overlap, each group with only its own
+       windows open on M2 to M5. Drawing the trunk by script was also tried
+       and joined 703 of 787 nets.
+     - probes trunk-groups-r14 and trunk-draw-r14 (runs/trunk-trials.rst)
+   * - A trunk routed first is moved again by every later detailed route,
+       the ECO's included, because the router treats its wiring as its own.
+     - serious
+     - The trunk wiring is encoded with wire type FIXED, which the router
+       and the incremental global route leave alone and which extraction
+       and LVS read as before. A trunk net that the ECO changes loses that
+       wiring and must be routed again by the trunk rule before the rest.
+     - probe trunk-hold-r14 (full route and an ECO, shapes compared, SPEF
+       compared, sign-off LVS)
+   * - A drawn trunk placed on the technology LEF's track offsets misses the
+       block's track grid by 9 to 16 nm.
+     - minor
+     - Tracks come from the block's track grid, as the reserved tracks do;
+       only via definitions come from the LEF.
+     - probe trunk-draw-r14
+   * - The first release run of r12 failed the RTL match on the same files
+       that passed before and after (3,512 registers unmatched).
+     - serious
+     - The failure did not repeat under load on r14. The sign-off's
+       patience is 8, and a release runs with nothing else on the machine.
+       Flip-flop names through synthesis stay as they are unless a repeat
+       fails the same way.
+     - rtl-repeat-r14; the next release run
+   * - The worst setup path (staging read pointer to spectrum_tx's beat
+       register) ran through four buffers in series on one select bit, and
+       the clock refinement brought its capture clock 3.3 ps forward of its
+       launch clock (+9.3 ps on r14, +3.4 ps on a rebuild).
+     - serious
+     - The read pointer is registered in eight copies, one per 16 bits of
+       the beat. A setup guard in the clock refinement was built and left
+       out of the flow's list, because on r14's tree it cost 16 ps of
+       insertion delay.
+     - signoff-bench-copies (bench, coverage, mutants), trial
+       clock-guard-r14, run dev15
+   * - The routed result of one commit differs between machines (5.9 ps of
+       setup slack and 14 trunk wires between r14 and a rebuild of
+       5a4f26f), so a margin measured on one run does not hold on another.
+     - moderate
+     - Setup is aimed at 12 ps or more, twice the difference (plan,
+       Floorplan).
+     - the next clean run

@@ -127,3 +127,70 @@ Findings
   into a full run.
 
 The yield-rules row stays in signoff/pending with r11's figure and this cause.
+
+Routing and holding the trunk (probes on r14)
+---------------------------------------------
+
+The attempts above changed what the router sees around the trunk and then
+let it route the trunk nets like any other net. The next probes change how
+the trunk is routed and how it is held. Each ran on a copy of r14's
+global-routed database with ``make probe FLOW_RUN=r14`` on 4 threads (2 for
+the drawn trunk), with the scripts kept under flow/.
+
+Holding (run trunk-hold-r14, flow/trunk_hold*.tcl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 787 trunk nets were routed alone. The ports of every other net moved to
+one special placeholder net, which the router does not route and sees as
+obstructions, and every other instance pin was disconnected. Afterwards each
+pin went back to its net and a dump of every connection, port pin and guide
+(851,889 lines) equalled the one before. The trunk wiring was then encoded
+again with wire type FIXED. ``$net setWireType FIXED`` alone is not enough,
+because the detailed router reads the wire type of the first path of each
+net's wiring, so the stage decodes every path and writes it back with
+``newPath LAYER FIXED``.
+
+.. code-block:: text
+
+   [INFO FLW-1049] Wire type set on 787 trunk nets, 0 failed the opcode check. Paths by type: FIXED 44881.
+
+A full detailed route of every other net (the stock stage's script and
+settings) then ended with 0 violations after five iterations (34,086,
+2,997, 1,239, 26, 0), without pin-access errors, and left every shape of the
+787 trunk nets where it was. The trunk route rewrites the access points of
+connected pins only, so the full route must run its own pin access again,
+as the stock stage does. Extraction with the flow's settings gives the same
+SPEF for the trunk wiring marked FIXED as for the same wiring marked
+ROUTED (3.249 pF on the trunk nets both ways). The sign-off's LVS, run on
+the probe's database after fill and GDS, passed 7 of 7 items (0 opens, 0
+shorts).
+
+An ECO on the routed result (a leaf buffer on a trunk net swapped to
+BUFx16f, three hold buffers, ``global_route -start_incremental`` and
+``-end_incremental``, the touched nets' wiring removed, detailed route)
+left the 786 untouched trunk nets unchanged; the incremental global route
+removed no FIXED wiring. The touched trunk net lost its FIXED wiring, as it
+must, and the detailed router routed it again as an ordinary net, with
+wires on M3 to M5. The ECO must therefore route a changed trunk net by the
+trunk stage's rule before the other nets. The ECO's repairs
+(``repair_design`` and ``repair_timing``) were not part of this probe.
+
+The trunk route itself used no windows, so the count did not change:
+2,364 wires (1,057.1 um) after the trunk route and after the full route.
+
+Drawn trunk (run trunk-draw-r14, flow/trunk_draw.tcl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script draws each trunk net itself: a via stack above each pin on the
+block's track grid, every landing inside the pin-access box and clear of
+supply pads, reserved tracks, SRAM shapes and other trunks, then M6 and M7
+runs found by a search along the global route's guides. All 3,289 trunk
+pins got a stack, but the search joined only 703 of the 787 nets (it fails
+in dense rows of clock gates, for example the staging buffers, and has no
+rip-up), and the detailed router's checker (``check_drc``) finds 53
+violations on the drawn shapes, mostly M6 line ends and minimum area between
+two trunk nets. The yield-rules script counts zero trunk wires below M6 on
+that database, but that zero includes the 84 open nets, since the script
+asks only whether a trunk net has wiring and leaves opens to the sign-off's
+routing and LVS checks. The search is Tcl on one thread and took 52
+minutes. Drawing is therefore not a flow yet.
