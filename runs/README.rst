@@ -379,6 +379,56 @@ does not give yet.
      - \-
      - \-
      - r12.rst
+   * - clock-refactor-r14
+     - 0a3d498's clock_refine.tcl without the guard item, ``make clock-trial`` on r14's tree, 3 threads
+     - global route; every FLW line and the database hash equal r14's
+     - +0.3
+     - \-
+     - +8.4
+     - \-
+     - \-
+     - \-
+     - clock-trials.rst
+   * - clock-guard-r14
+     - 0a3d498's clock_refine.tcl with the guard always on, ``make clock-trial`` on r14's tree, 3 threads
+     - global route (sinks 295.6 to 362.6 ps on the estimate, 638 hold buffers); guard left out of the flow
+     - +0.3
+     - \-
+     - +10.0
+     - \-
+     - \-
+     - \-
+     - clock-trials.rst
+   * - trunk-hold-r14
+     - c94608c's probe scripts on r14's global route, 4 threads
+     - trunk nets alone, held FIXED, full detailed route and an ECO (shapes unchanged; 2,364 trunk wires); sign-off LVS 7 of 7
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - trunk-trials.rst
+   * - trunk-draw-r14
+     - a62755c's probe script on r14's global route, 2 threads
+     - trunk drawn by script: 3,289 stacks, 703 of 787 nets joined, 53 checker violations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 53 (check_drc)
+     - \-
+     - trunk-trials.rst
+   * - trunk-groups-r14
+     - cda3df5's probe script (an earlier revision with the same groups) on r14's global route, 4 threads
+     - trunk nets routed in 11 groups with their own windows (137 trunk wires below M6, 2 h 43 min)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - trunk-trials.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

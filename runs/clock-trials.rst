@@ -473,3 +473,28 @@ flow's from ec66745. Run r14 (79898f4) repeated these lines in its own stage
 and, routed and extracted, reads 329.5 ps of insertion delay and 66.4 ps of
 skew in the clock report, against the 330.1 ps and 67.0 ps that r13's
 difference to extraction predicted (runs/r14.rst).
+
+Refactor and setup guard (trials on r14's tree)
+-----------------------------------------------
+
+The take-out and excess items now share one judging procedure, and lift
+prints the trial's earliest arrival for a swap that it puts back. Run with
+the flow's list on r14's tree (clock-refactor-r14, 3 threads), the stage
+printed every FLW line and every figure of its setup and hold report as
+r14's stage did, and wrote a database with r14's hash.
+
+A setup guard was added as the list item ``guard``. Before each item it
+notes every setup endpoint within 100 ps of a 12 ps margin with the
+arrivals of its launch and capture clock pins, and after each change it
+puts back the changes ahead of either clock pin of an endpoint that ends
+under the margin and more than 1 ps below its noted slack. With the guard
+on (clock-guard-r14), it put back three parents moves, one driver move and
+four delay buffers of the excess item, for three endpoints. The tree then
+ended at 295.6 to 362.6 ps on the estimate (r14: 279.4 to 346.4 ps), and
+hold repair took 638 buffers against 298. All three endpoints had ended
+above the margin after repair without the guard (value_q[20] at 21.5 ps,
+sample_window[8] at 15.5 ps, c1_entry[0] at 34.2 ps), because the guard
+judges slack before the stage's repair. So the guard costs about 16 ps of
+insertion delay for no gain here, and the flow's list leaves it out. The
+worst path's data side is shortened in the RTL instead (the read pointer
+in copies), which the next full run judges.

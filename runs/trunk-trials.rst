@@ -194,3 +194,48 @@ that database, but that zero includes the 84 open nets, since the script
 asks only whether a trunk net has wiring and leaves opens to the sign-off's
 routing and LVS checks. The search is Tcl on one thread and took 52
 minutes. Drawing is therefore not a flow yet.
+
+Windows per net (run trunk-groups-r14, flow/trunk_route.tcl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The windows trial failed because the obstructions are shared by every net,
+so a trunk net used the open window of its neighbour's pin. Here the trunk
+nets are split into groups in which no two nets have touching windows (a
+greedy colouring of the window-overlap graph, most conflicts first, then by
+name, so it repeats), and each group routes alone with only its own windows
+open on M2 to M5. A routed group is held FIXED while the next routes. The
+other nets lose their pins and their ports are destroyed, as in the older
+trials, so the database is for counting only. Each group routes in an
+OpenROAD process of its own, because a second ``detailed_route`` in one
+session keeps the router's old view of the design (it failed with
+DRT-0104 on a port made again).
+
+The 787 nets took 11 groups (171, 147, 124, 100, 72, 60, 54, 39, 14, 4 and 2
+nets). Every group ended with 0 violations and changed none of the held
+nets. The obstructions took at most 2,159 rectangles a layer, against
+68,128 in the windows trial.
+
+.. code-block:: text
+
+   info trunk wires below M6 by cause: M5 step between M6 tracks 52 (11.0 um)
+   info trunk wires below M6 by cause: landing jog of a pin's via stack 47 (26.3 um)
+   info trunk wires below M6 by cause: run within 10 um of a pin 38 (25.8 um)
+   MISS clock trunk wiring below M6            137 wires, 63.080 um, on 787 trunk nets
+
+Of the 137 wires on 104 nets, 125 come down from M6 into the window of
+another net of the same group (the colouring only keeps windows apart, not
+a window and another net's route above it), and 12 join two windows of one
+net that lie 0.45 um or so apart (a leaf buffer's output and a dummy load
+beside it) with one M2 run that no single window holds. flow/trunk_route.tcl
+now also cuts two windows of one net back at the midpoint between their
+pins and can route a list of nets again with the others held, but that was
+not run.
+
+The groups cost 2 hours 43 minutes on 4 threads: every group took 752 to
+975 s whatever its size, in two full-die router iterations of 6 to 8.5
+minutes. Groups of 2 and 4 nets routed in 21 s and 33 s with only 2 held
+nets, so the held FIXED wiring across the die, not the group, sets the
+time. A colouring that also keeps a window out of other nets' guides needs
+29 groups. So the method brings the count from 2,387 to 137 but is not a
+flow stage until a group routes in minutes; how the router can hold the
+routed trunk more cheaply is the next probe.
