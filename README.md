@@ -29,6 +29,12 @@ three attempts (runs/trunk-trials.rst). The design is therefore **not
 signed off**. The RTL and the outline are frozen at commit 10d7708: core
 288.738 x 169.830 um, die 292.410 x 171.990 um (die_area_um2 50,291.6).
 
+Since r14 the RTL registers the staging read pointer in copies (the cause
+of r14's worst setup path), the clock refinement's code was tidied without
+changing its result, and probes on r14's global route found how to route
+and hold the clock trunk (runs/trunk-trials.rst). No full run of the
+current commit has been made yet, so every figure below is r14's.
+
 Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
 layout is that of run r12, whose views, integration notes and `--release`
 run are recorded there. The views of r14 are made and pass the view check,
@@ -83,8 +89,10 @@ row says otherwise.
   proved, 3,512 registers unmatched, among them the `issued` counters and the
   hop scheduler's state, whose names synthesis changed). The plain sign-off
   and a second `--release` run on 8 jobs with less beside it passed it, with
-  100 of 63,974 compare points on random runs. The cause was not traced
-  (runs/r12.rst).
+  100 of 63,974 compare points on random runs. The two runs read the same
+  files, and a repeat of the RTL match on r14 under load passed
+  (rtl-repeat-r14), so the cause is still not known. The sign-off's
+  patience is now 8 (runs/r12.rst).
 - Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,387 wires
   (1,081.5 um) on r14. Pin access is derived from the technology LEF
   (doc/plan.rst, Floorplan), and each wire is counted by cause: 647 M5 steps
@@ -93,11 +101,22 @@ row says otherwise.
   per-net layer range. Of three attempts on r10's trunk nets routed alone
   (trunk-trial runs, 8cde066), closing M2 to M5 outside the pin-access
   windows left the fewest (982), and it is not yet a flow, because the trunk
-  wiring would have to be held while the other nets route.
+  wiring would have to be held while the other nets route. Probes on
+  r14's global route have since shown both halves: trunk wiring encoded
+  with wire type FIXED stays in place through the full detailed route and
+  an ECO's incremental routes (trunk-hold-r14), and the trunk nets routed
+  in 11 groups, each with only its own windows open, leave 137 wires
+  (trunk-groups-r14). The groups take 2 hours 43 minutes on 4 threads,
+  about 15 minutes each whatever their size, so they are not yet a flow
+  stage. Drawing the trunk by script joined 703 of 787 nets
+  (trunk-draw-r14).
 - Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12,
   0bf0af2). One path sets it, lane 0's staging read pointer to spectrum_tx's
   beat register, whose capture clock the refinement brought 3.3 ps further
-  forward than its launch clock (runs/r14.rst). A clean rebuild of 5a4f26f
+  forward than its launch clock, behind four buffers in series on one select
+  bit (runs/r14.rst). The RTL now registers the read pointer in eight copies,
+  one per 16 bits of the beat (bench, coverage and mutants pass), which no
+  routed run has judged yet. A clean rebuild of 5a4f26f
   (the same flow) on another machine read +3.4 ps on the same path, with
   every figure up to global routing equal to r14's, so the routed result
   does not repeat across machines and the margin does not cover the
