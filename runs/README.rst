@@ -429,6 +429,16 @@ does not give yet.
      - 0 router violations
      - \-
      - trunk-trials.rst
+   * - trunk-speed-r14-*
+     - flow/trunk_route_speed.tcl (committed with this row) on trunk-groups-r14's database, 4 threads
+     - groups 10 and 9 routed again under four holds of the other trunk nets (14 s to 798 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - trunk-trials.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

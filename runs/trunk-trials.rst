@@ -239,3 +239,49 @@ time. A colouring that also keeps a window out of other nets' guides needs
 29 groups. So the method brings the count from 2,387 to 137 but is not a
 flow stage until a group routes in minutes; how the router can hold the
 routed trunk more cheaply is the next probe.
+
+Holding a group more cheaply (runs trunk-speed-r14-*, flow/trunk_route_speed.tcl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Groups 10 and 9 of trunk-groups-r14 (2 and 4 nets) were routed again on its
+database with the other trunk nets held in other ways, with the same
+windows and router arguments (4 threads, other runs beside). The router's
+first iteration runs every worker of the die that holds any net shape, and
+any FIXED net switches the first iterations to incremental rip-up, so
+held wiring across the die costs a full sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold of the other trunk nets
+     - group 10 route (s)
+     - group 9 route (s)
+     - group's wiring
+   * - FIXED wiring (as in trunk-groups-r14)
+     - 798
+     - \-
+     - as before
+   * - obstructions made from their shapes, wiring detached and put back
+     - 14
+     - 32
+     - of the same kind, one corner-spacing violation on M5 against a held net (group 9)
+   * - FIXED within 2 um of the group's guides, obstructions elsewhere
+     - 129
+     - 267
+     - exactly as before, 0 violations by check_drc
+   * - ROUTED wiring with its pins taken off
+     - stopped (22,503 violations)
+     - \-
+     - rejected
+   * - FIXED wiring with its pins and guides taken off
+     - 383
+     - \-
+     - of the same kind
+
+Held nets came back exactly in every case. The router does not check every
+rule against obstruction shapes (corner spacing at least), so the near
+hold, with FIXED wiring where the group routes, is the safe one. The large
+groups stay slow under any hold, because their own nets reach most of the
+die (group 0 took 6 minutes 53 seconds for its first iteration with every
+other net as obstructions). The whole stage under the near hold was not
+measured.
