@@ -406,7 +406,12 @@ order belong to different pairs.
 
 Each lane has a staging buffer of 12 beats. When it is full the lane pipeline
 stops, and reads stop while any lane's input skid could overflow, so
-back-pressure on m_spec reaches the reads without loss.
+back-pressure on m_spec reaches the reads without loss. The buffer's read
+pointer is registered in eight copies, one per 16 bits of the beat, beside
+the counter that selects the user and last bits. This is an RTL change after
+the freeze: on r14's sign-off report the single pointer drove all 145 bits
+of the beat multiplexer through four buffers in series and set the worst
+setup path.
 
 Floorplan
 ---------
