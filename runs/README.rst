@@ -439,6 +439,16 @@ does not give yet.
      - \-
      - \-
      - trunk-trials.rst
+   * - dev15
+     - a0c3107 (RTL) to 08d765e (ECO) in the working checkout, 8 threads, not a clean rebuild
+     - ECO (first attempt stopped on DRT-1231, second attempt routing at this record); clock 340.3 / 71.7 ps before the ECO
+     - +0.1 (ECO's extraction)
+     - \-
+     - \-
+     - 0
+     - 0 router violations at route
+     - 28,304 (design area)
+     - dev15.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

@@ -33,7 +33,14 @@ Since r14 the RTL registers the staging read pointer in copies (the cause
 of r14's worst setup path), the clock refinement's code was tidied without
 changing its result, and probes on r14's global route found how to route
 and hold the clock trunk (runs/trunk-trials.rst). No full run of the
-current commit has been made yet, so every figure below is r14's.
+current commit has been made yet, so every figure below is r14's. A
+development run of the new RTL in the working checkout (dev15,
+runs/dev15.rst) routed it without the trunk stage. Its clock tree reads
+340.3 ps of insertion delay and 71.7 ps of skew before the ECO, within the
+limits but not the design targets, and after the ECO's setup repair on its
+own extraction its worst path, now in a twiddle multiplier, is at +0.1 ps.
+So the copies alone do not give the 12 ps setup margin that the plan aims
+at.
 
 Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
 layout is that of run r12, whose views, integration notes and `--release`
