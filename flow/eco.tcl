@@ -214,54 +214,7 @@ utl::info FLW 982 "[expr {$removed + $dropped + $unwired}] nets are routed again
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-
-# A pin of an untouched net beside a moved or new cell can lose its access point, and the router then stops
-# with DRT-1231 (dev15: the SI pin of a spectrum FIFO register). The wires of every net with a pin on a cell
-# within 3 um of a changed one are removed then, and the route runs again with the reach doubled. A third stop
-# removes every signal and clock wire and keeps the guides, which costs a whole detailed route.
-set reach [expr {3 * $dbu}]
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  if {![string match *DRT-1231* $message] || $attempt > 3} {
-    error $message
-  }
-  if {$attempt == 3} {
-    set reach [expr {max([[$block getDieArea] dx], [[$block getDieArea] dy])}]
-  }
-  set boxes {}
-  foreach name [dict keys $changed] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-  }
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set near 0
-    foreach area $boxes {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  utl::warn FLW 983 "Detailed route stopped on a pin without access ($message); removed the wires of $cleared\
-    nets within [expr {$reach / $dbu}] um of the changed cells, routing again."
-  set reach [expr {2 * $reach}]
-}
+detailed_route {*}$route_args
 if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
