@@ -440,8 +440,8 @@ does not give yet.
      - \-
      - trunk-trials.rst
    * - dev15
-     - a0c3107 (RTL) to 08d765e (ECO) in the working checkout, 8 threads, not a clean rebuild
-     - ECO (first attempt stopped on DRT-1231, second attempt routing at this record); clock 340.3 / 71.7 ps before the ECO
+     - a0c3107 (RTL) to 0a3d498 and 08d765e (ECO) in the working checkout, 8 threads, not a clean rebuild
+     - ECO stopped on DRT-1231 twice (a register's SI pin without access; removing nearby wires did not cure it); clock 340.3 / 71.7 ps before the ECO
      - +0.1 (ECO's extraction)
      - \-
      - \-

@@ -6,7 +6,8 @@ rebuild. It took the RTL of a0c3107 (the staging read pointer registered in
 eight copies, one per 16 bits of the beat) through synthesis, placement and
 the clock tree on 8 threads, the global-route stage of 0a3d498 (the clock
 refinement with the judging procedures merged and the guard left out), and
-the route stage and ECO of 08d765e. Its purpose was to see what the RTL
+the route stage and ECO of 0a3d498, then the ECO again with 08d765e's
+retry. Its purpose was to see what the RTL
 change does to the worst setup path and to the clock tree before the
 trunk stage exists.
 
@@ -75,6 +76,20 @@ The ECO's detailed route then stopped:
    [ERROR DRT-1231] Pin u_spectrum_tx/u_fifo/g_entry\[3\].word\[108\]$_DFF_P_/SI does not have access point
    Error: eco.tcl, 217 DRT-1231
 
-This is a pin of a net that the ECO did not touch. 08d765e makes the ECO
-remove the wires of the nets on cells near the changed cells and route
-again when this happens, and a last time every signal wire.
+This is a pin of a net that the ECO did not touch, and the main route had
+reached it. 08d765e made the ECO remove the wires of the nets on cells near
+the nine changed cells and route again on this error, as the sign-off's
+notes on closing suggest. The ECO was run again with it:
+
+.. code-block:: text
+
+   [WARNING FLW-0983] Detailed route stopped on a pin without access (DRT-1231); removed the wires of 2483 nets within 3 um of the changed cells, routing again.
+   [ERROR DRT-1231] Pin u_spectrum_tx/u_fifo/g_entry\[3\].word\[108\]$_DFF_P_/SI does not have access point
+   [WARNING FLW-0983] Detailed route stopped on a pin without access (DRT-1231); removed the wires of 3857 nets within 6 um of the changed cells, routing again.
+
+The same pin failed after each removal, so the wiring is not the cause; the
+pin itself has no access point once the ECO's cells are legalized, which
+points at a new or moved cell beside that register. The run was stopped
+during the third attempt and the retry was reverted (2d3e4b0). Which of the
+nine cells stands beside the register was not read. So dev15 has no final
+database, sign-off or own checks, and the ECO's DRT-1231 is open.

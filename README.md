@@ -40,7 +40,8 @@ runs/dev15.rst) routed it without the trunk stage. Its clock tree reads
 limits but not the design targets, and after the ECO's setup repair on its
 own extraction its worst path, now in a twiddle multiplier, is at +0.1 ps.
 So the copies alone do not give the 12 ps setup margin that the plan aims
-at.
+at. Its ECO stopped on a register pin without access (DRT-1231), which
+removing the nearby wires did not cure, so dev15 has no sign-off.
 
 Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
 layout is that of run r12, whose views, integration notes and `--release`
