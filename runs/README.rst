@@ -449,6 +449,26 @@ does not give yet.
      - 0 router violations at route
      - 28,304 (design area)
      - dev15.rst
+   * - signoff-bench-copies
+     - a0c3107, ``signoff run --only lock,design,bench,coverage,mutants -j 4``
+     - bench, coverage and mutants of the read pointer copies (pass; 27 of 30 and 18 of 20 mutants caught, the same five survivors)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - dev15.rst
+   * - staging-copies
+     - a0c3107, ``make synth`` on 4 threads
+     - synthesis (36 read pointer registers a lane kept; 119,748 cells)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 25,340.5 at synthesis
+     - dev15.rst
    * - ci-f935736, ci-f4e8e38
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

@@ -11,10 +11,19 @@ retry. Its purpose was to see what the RTL
 change does to the worst setup path and to the clock tree before the
 trunk stage exists.
 
+.. image:: dev15/layout.png
+
+The routed block of dev15 before fill and the ECO (``make image
+FLOW_RUN=dev15 IMAGE_ODB=.../5_2_route.odb``), the newest routed database.
+
 Placement and the tree
 ----------------------
 
-Synthesis keeps 36 read pointer registers a lane, and the placed design
+Before the run, the sign-off's bench, coverage and mutants passed on the new
+RTL (signoff-bench-copies: 27 of 30 and 18 of 20 mutants caught, the same
+five survivors as before, none in the staging buffer), and synthesis alone
+(staging-copies) kept the copies: 119,748 cells and 25,340.5 um2 against
+r14's 119,213 and 25,314.7 um2. Synthesis keeps 36 read pointer registers a lane, and the placed design
 passes the placement check, the early sign-off (lock, placement,
 constrained, exceptions, sdc) and the floorplan check, at 52.06% starting
 utilization against the frozen core. The clock tree came out different and
