@@ -34,8 +34,8 @@ of r14's worst setup path), the clock refinement's code was tidied without
 changing its result, and probes on r14's global route found how to route
 and hold the clock trunk (runs/trunk-trials.rst). No full run of the
 current commit has been made yet, so every figure below is r14's. A
-development run of the new RTL in the working checkout (dev15,
-runs/dev15.rst) routed it without the trunk stage. Its clock tree reads
+development run of the new RTL in the working checkout (dev15, a0c3107
+to 0a3d498, runs/dev15.rst) routed it without the trunk stage. Its clock tree reads
 340.3 ps of insertion delay and 71.7 ps of skew before the ECO, within the
 limits but not the design targets, and after the ECO's setup repair on its
 own extraction its worst path, now in a twiddle multiplier, is at +0.1 ps.
@@ -99,7 +99,7 @@ row says otherwise.
   and a second `--release` run on 8 jobs with less beside it passed it, with
   100 of 63,974 compare points on random runs. The two runs read the same
   files, and a repeat of the RTL match on r14 under load passed
-  (rtl-repeat-r14), so the cause is still not known. The sign-off's
+  (rtl-repeat-r14, 51f5e23), so the cause is still not known. The sign-off's
   patience is now 8 (runs/r12.rst).
 - Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,387 wires
   (1,081.5 um) on r14. Pin access is derived from the technology LEF
@@ -112,12 +112,12 @@ row says otherwise.
   wiring would have to be held while the other nets route. Probes on
   r14's global route have since shown both halves: trunk wiring encoded
   with wire type FIXED stays in place through the full detailed route and
-  an ECO's incremental routes (trunk-hold-r14), and the trunk nets routed
+  an ECO's incremental routes (trunk-hold-r14, c94608c), and the trunk nets routed
   in 11 groups, each with only its own windows open, leave 137 wires
-  (trunk-groups-r14). The groups take 2 hours 43 minutes on 4 threads,
+  (trunk-groups-r14, cda3df5). The groups take 2 hours 43 minutes on 4 threads,
   about 15 minutes each whatever their size, so they are not yet a flow
   stage. Drawing the trunk by script joined 703 of 787 nets
-  (trunk-draw-r14).
+  (trunk-draw-r14, a62755c).
 - Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12,
   0bf0af2). One path sets it, lane 0's staging read pointer to spectrum_tx's
   beat register, whose capture clock the refinement brought 3.3 ps further
