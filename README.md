@@ -54,8 +54,9 @@ rebuild from committed files in one pass; hand-off views of release 1.0
 whose timing models follow the block within 10 ps; three of the five
 surviving mutants, proved equivalent. Open: trunk wiring below M6, a
 release run of r14, an RTL match that failed once at release 1.0, two
-survivors that the specification cannot fail, DRC on all windows, and the
-CI time (see Open items).
+survivors that the specification cannot fail, DRC on all windows, the
+CI time, and for the current RTL the 12 ps setup aim, the clock design
+targets and the ECO's stop on dev15 (see Open items).
 
 ## Targets and results
 
