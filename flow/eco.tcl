@@ -1,9 +1,10 @@
 # ECO ON THE ROUTED DATABASE
-# Runs after fill on 5_route.odb and writes it back; the database that it started from stays as
-# 5_route_pre_eco.odb. It mends what extracted parasitics show and the estimate at global route did not:
-# hold misses of a few ps at the fast corner (r4: 15 endpoints, -9.2 ps worst), slews over the limit and
-# input ports that reach a register unbuffered. Only new and resized cells move, and only the nets on them
-# are routed again.
+# Runs after fill on 5_route.odb. It mends what extracted parasitics show and the estimate at global route did
+# not: hold misses of a few ps at the fast corner (r4: 15 endpoints, -9.2 ps worst), slews over the limit,
+# setup below the margin and input ports that reach a register unbuffered. Only new and resized cells move,
+# and only the nets on them are routed again. This session ends with the incremental global route and writes
+# 5_4_eco_placed.odb; trunk nets whose wires it removed are routed by the trunk stage's rule next, and
+# flow/eco_route.tcl routes the rest. The database that the ECO started from stays as 5_route_pre_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/5_route_pre_eco.odb
@@ -13,36 +14,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 
-# EXTRACTED PARASITICS
-# extract_parasitics rewrites every wire of the database that it reads and drops the detailed router's
-# patches (all 220,332 of r7's routed database). Written after it, r7's ECO broke V1.M2.EN.2, M2.S.6, M3.S.6
-# and V1.S.3 near the cell pins, and r4's ECO, which extracted before routing, crashed the router. So it
-# never runs in this session: each database is extracted from its file in a session of its own, and only
-# the SPEF comes back.
-proc eco_extract {odb name} {
-  set spef $::env(RESULTS_DIR)/$name.spef
-  set script $::env(OBJECTS_DIR)/$name.tcl
-  set channel [open $script w]
-  puts $channel "read_db $odb"
-  # One extraction serves every corner, with the cut resistances (ohm) that the sign-off's extraction uses.
-  puts $channel {foreach {layer ohms} {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}}
-  puts $channel "define_process_corner -ext_model_index 0 X"
-  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $channel "write_spef $spef"
-  close $channel
-  exec {*}$::env(OPENROAD_CMD) $script >& $::env(LOG_DIR)/$name.log
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-proc eco_report {when} {
-  utl::info FLW 985 "$when:"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_check_types -max_slew -max_capacitance -violators
-}
+source $::env(MSE_PROJECT_DIR)/flow/eco_common.tcl
 eco_extract $::env(RESULTS_DIR)/5_route_pre_eco.odb 5_4_eco_before
 
 # PORT BUDGETS
@@ -68,11 +40,15 @@ proc net_pins {net} {
 }
 set pins_before {}
 set wired {}
+set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set pins_before [$net getName] [net_pins $net]
     if {[$net getWire] ne "NULL"} {
       dict set wired [$net getName] 1
+    }
+    if {[$net getWireType] eq "FIXED"} {
+      lappend held [$net getName]
     }
   }
 }
@@ -136,6 +112,12 @@ dict for {name arrival} $late_leaves {
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10
 
+# SETUP MARGIN
+# Routed figures of one commit have differed between machines by 5.9 ps of setup slack, so setup is repaired
+# to 12 ps on these parasitics, which equal the sign-off's (r14: +9.3 ps here and at sign-off). Hold repair
+# follows and keeps that margin.
+repair_timing -setup -setup_margin 12
+
 # INPUT HOLD
 # With both corners loaded, this session picks the reference register nearest the mean at both at once, where
 # sign-off picks it at each corner alone, and an input path's hold rests on that register alone. On r13 the
@@ -146,11 +128,10 @@ set early_inputs [list $core_outside $csi_inputs $core_outside $core_scan_in \
 foreach {outside ports} $early_inputs {
   set_input_delay {*}$outside -min -1 $ports
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 12
 foreach {outside ports} $early_inputs {
   set_input_delay {*}$outside -min 0 $ports
 }
-repair_timing -setup -setup_margin 0
 
 # LEGALIZATION
 # Cells that the ECO neither added nor resized are locked while the new ones are legalized.
@@ -212,21 +193,21 @@ foreach net [$block getNets] {
 utl::info FLW 982 "[expr {$removed + $dropped + $unwired}] nets are routed again: the ECO removed the wires of\
   $removed, the global router those of $dropped, and $unwired had none (new or unrouted nets)."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
+
+# HELD TRUNK NETS
+# The trunk stage's wiring is held FIXED, and a trunk net loses it only when one of its cells changed (a late
+# leaf buffer). Such nets are listed for the trunk stage's rule, which routes them in a process of its own.
+set trunks_again {}
+foreach name $held {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend trunks_again $name
+  }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# FILL AND SUPPLY
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+set channel [open $::env(RESULTS_DIR)/5_4_eco_trunks.txt w]
+if {[llength $trunks_again]} {
+  puts $channel [join $trunks_again \n]
+}
+close $channel
+utl::info FLW 987 "[llength $trunks_again] of [llength $held] held trunk nets are routed again by the trunk stage."
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-
-# RESULT
-eco_extract $::env(RESULTS_DIR)/5_route.odb 5_4_eco_after
-eco_report "After the ECO"

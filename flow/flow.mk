@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	MSE_DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	MSE_CORE_SIZE='$(MSE_CORE_SIZE)'
 
-.PHONY: synth floorplan place place-check floorplan-check cts grt route final views flow-clean
+.PHONY: synth floorplan place place-check floorplan-check cts grt trunk route final views flow-clean
 
 $(DESIGN_JSON):
 	@echo "flow: $(DESIGN_JSON) is missing" >&2
@@ -74,8 +74,17 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route_
 		$(FLOW_DIR)/clock_refine.tcl $(FLOW_DIR)/clock_nets.tcl
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route
+# CLOCK TRUNK AND DETAILED ROUTE
+# The trunk nets are routed on M6 and M7 first, group by group, and held FIXED through the detailed route of
+# every other net.
+trunk: $(FLOW_RESULTS)/5_1_trunk.odb
+
+$(FLOW_RESULTS)/5_1_trunk.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl \
+		$(PROJECT_DIR)/scripts/pin_access.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trunk_stage.tcl RUN_LOG_NAME_STEM=5_1_trunk
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_trunk.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_common.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 # CLOCK TRUNK TRIALS
 # Routes the trunk nets of a global-routed database alone, with the changes that TRUNK_TRIAL lists (see
@@ -114,14 +123,24 @@ probe:
 	  PROBE_RESULTS=$(FLOW_RESULTS)
 
 # Filler cells go in after detailed routing, as the stock flow has it. The ECO then mends on extracted
-# parasitics what the estimate at global route left (hold misses of a picosecond or so, slews, port buffers)
-# and routes only the nets that it touched. It keeps the route stage's database as 5_route_pre_eco.odb.
+# parasitics what the estimate at global route left (hold misses of a picosecond or so, slews, setup under
+# the margin, port buffers) and routes only the nets that it touched, a changed trunk net by the trunk stage's
+# rule. It keeps the route stage's database as 5_route_pre_eco.odb.
 route: $(FLOW_RESULTS)/5_route.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/global_route_setup.tcl \
-		$(FLOW_DIR)/clock_nets.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl \
+		$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/clock_nets.tcl \
+		$(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(FLOW_RESULTS)/5_4_eco_trunk.odb
+	if [ -s $(FLOW_RESULTS)/5_4_eco_trunks.txt ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trunk_stage.tcl RUN_LOG_NAME_STEM=5_5_eco_trunk \
+	    TRUNK_STAGE_INPUT=$(FLOW_RESULTS)/5_4_eco_placed.odb TRUNK_STAGE_OUTPUT=$(FLOW_RESULTS)/5_4_eco_trunk.odb \
+	    TRUNK_STAGE_NETS=$(FLOW_RESULTS)/5_4_eco_trunks.txt TRUNK_STAGE_WORK=$(FLOW_RESULTS)/5_5_eco_trunk \
+	    TRUNK_STAGE_LOGS=$(FLOW_LOGS)/5_5_eco_trunk; \
+	fi
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 
 final: $(FLOW_RESULTS)/6_final.gds
 
