@@ -243,5 +243,38 @@ built. Each row names the run or test that covers it.
        5a4f26f), so a margin measured on one run does not hold on another.
      - moderate
      - Setup is aimed at 12 ps or more, twice the difference (plan,
-       Floorplan).
-     - the next clean run
+       Floorplan). The ECO repairs setup on its own extraction up to a
+       12 ps margin, where it stopped at zero before.
+     - the ECO on dev15's routed database (eco-test-dev15-1: +13.1 ps on
+       the ECO's extraction, not the sign-off's); the next clean run
+   * - The ECO's detailed route on a routed database stopped on a pin
+       without an access point (DRT-1231 on a spectrum FIFO register's SI
+       pin, 28 um from the nearest changed cell, dev15), and after the
+       wires around it were removed it ended with 16 violations that stayed
+       for 44 iterations and after every other wire was removed in the same
+       session.
+     - serious
+     - Each attempt of the ECO's detailed route is an OpenROAD process of
+       its own. An attempt that stops on DRT-1231 or ends with violations
+       removes the wires of the nets that the violations name and of every
+       net on a cell within 2 um, and the next attempt routes again; the
+       third removes every wire that is not held, and a fourth failure
+       stops the stage.
+     - eco-test-dev15-2 (same session, 16 violations stayed);
+       eco-test-dev15-3 (runs/README.rst)
+   * - The trunk stage holds trunk nets far from a group's guides as
+       obstruction shapes, and the detailed router does not check corner
+       spacing against obstructions: dev16's sign-off found one M5 corner
+       spacing between two trunk nets of history bank 4's tail clock, with
+       the router's count at 0.
+     - serious
+     - None yet. Candidates: hold every trunk net within reach of the
+       group's wiring as FIXED wiring, or route the violating pair again
+       with both held as wiring, as an ECO step on the routed database.
+     - dev16 (runs/dev16.rst); open in signoff/pending
+   * - dev16's register clock pins reach 67.9 ps of slew at the typical
+       corner (21 pins over the 60 ps limit; r14: 45.8 ps worst).
+     - serious
+     - None yet; the cause (the leaf net's routing beside the held trunk, or
+       dev15's different tree) was not traced.
+     - dev16 (runs/dev16.rst); open in signoff/pending

@@ -467,6 +467,29 @@ Each such wire is counted under one of four causes:
 * a run within 10 um of a pin, and
 * a run more than 10 um from any pin of the net.
 
+The route stage therefore routes the trunk nets before every other net
+(flow/trunk_stage.tcl). The detailed router has no layer range for one net:
+left to itself it takes a trunk net down to M2 to M5 wherever its cost says
+so, even inside the window of another trunk pin, and on a routed database it
+moves trunks that nothing touched (runs/trunk-trials.rst). The stage takes
+the pins of every other net off the route, closes M2 to M5 outside the
+pin-access windows of the nets that it routes, and routes the trunk nets in
+groups, so that no net of a group has a window that touches a window or a
+guide of another net of the same group. Each group routes in an OpenROAD
+process of its own with the groups before it held. A net that leaves a
+violation or a wire outside its own windows is routed again in a second
+pass, with every other trunk net held. The routed trunk nets are held with
+wire type FIXED, which the detailed router and the incremental global route
+leave alone and which extraction and LVS read as before. The detailed route
+stage compares every trunk shape before and after, and stops if one moved.
+When the ECO changes a trunk net (a late leaf buffer on it), the net loses
+its wiring and the same stage routes it again on the ECO's database, before
+the ECO's detailed route. On development run dev16 the trunk stayed as the
+stage drew it through the detailed route, the ECO and the final stage, with
+no trunk wire below M6 outside pin access on the final database, and the
+sign-off found one M5 corner spacing between two trunk nets
+(runs/dev16.rst).
+
 The clock trees are built from the west-edge roots with SLVT BUFx12 buffers and
 leaf clusters of up to 30 registers within 60 um. The SRAM clock pins are taken
 off before the tree is built and each gets a leaf buffer of its own afterwards.
@@ -520,7 +543,9 @@ cores repeated every figure up to global routing, but after detailed
 routing its setup slack differed from r14's by 5.9 ps (+3.4 against
 +9.3 ps) and its trunk wires below M6 by 14 (2,373 against 2,387). We
 therefore aim the worst setup slack at about twice that difference, 12 ps
-or more.
+or more. The ECO repairs setup on its own extraction up to a 12 ps margin
+(flow/eco.tcl); before, it repaired only to zero. The global-route stage's
+repair still aims at zero on the estimate.
 
 Test
 ----

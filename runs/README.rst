@@ -449,6 +449,56 @@ does not give yet.
      - 0 router violations at route
      - 28,304 (design area)
      - dev15.rst
+   * - eco-test-dev15-1, -2
+     - ECO of this change's first draft (setup margin 12 ps, route retries in one session) on a copy of dev15's routed database, 6 threads
+     - ECO: 4 cells resized for setup, 3 hold buffers, 29 nets routed again; DRT-1231 on the same SI pin, then 16 violations that stayed after the wires of 598 and then all 129,744 nets were removed in the same session (-2)
+     - +13.1 (ECO's extraction, -1)
+     - \-
+     - +5.0 (-1)
+     - \-
+     - 16 router violations
+     - \-
+     - dev15.rst
+   * - dev16
+     - dev15 to global routing, then the route stage of 285023b in the working checkout, 8 to 13 threads, not a clean rebuild
+     - trunk stage (752 nets, 33 groups), detailed route with the trunk held, ECO, final; SIGNOFF FAIL (routing: 1 M5 corner spacing between two trunk nets; clocks: clock-pin slew 67.9 ps at 21 pins); own checks pass, yield rules all zero, clock 337.0 / 69.7 ps
+     - +16.1
+     - \-
+     - +5.3
+     - 0
+     - 0 router violations; 1 sign-off routing rule
+     - 19,012
+     - dev16.rst
+   * - leaf-slew-dev16, leaf-slew-r14
+     - flow/pin_net_probe.tcl of this change on the final databases of dev16 and r14, 1 thread
+     - leaf net of the register with dev16's worst clock-pin slew: 30 sinks on a BUFx12 on both; routed 82.3 um on dev16 against 75.2 um on r14
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - dev16.rst
+   * - eco-access-dev15
+     - flow/eco_access.tcl of this change on a copy of dev15's routed database, 3 threads
+     - ECO to its incremental global route: 12 changed cells, none beside the register whose SI pin had no access point (nearest 28.4 um away)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - dev15.rst
+   * - eco-test-dev15-3
+     - flow/eco_route.tcl of this change (each attempt a process of its own) on eco-test-dev15's ECO database, 2 threads
+     - ECO route: attempt 1 stopped on DRT-1231 and removed the wires of 166 nets; attempt 2 in a new process ended with 0 violations (764, 45, 13, 0) in 38 min 40 s
+     - +13.1 (ECO's extraction)
+     - \-
+     - +5.0
+     - \-
+     - 0 router violations
+     - \-
+     - dev15.rst
    * - signoff-bench-copies
      - a0c3107, ``signoff run --only lock,design,bench,coverage,mutants -j 4``
      - bench, coverage and mutants of the read pointer copies (pass; 27 of 30 and 18 of 20 mutants caught, the same five survivors)
@@ -480,6 +530,6 @@ does not give yet.
      - \-
      - ci.rst
 
-Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11, r12, r13 and r14 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11, r12, r13, r14 and dev16 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of r10's
 whole sign-off with ``--record`` (equal to r12's) in signoff.csv.

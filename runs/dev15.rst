@@ -102,3 +102,57 @@ points at a new or moved cell beside that register. The run was stopped
 during the third attempt and the retry was reverted (2d3e4b0). Which of the
 nine cells stands beside the register was not read. So dev15 has no final
 database, sign-off or own checks, and the ECO's DRT-1231 is open.
+
+The ECO again (eco-test-dev15-1 to -3)
+--------------------------------------
+
+The ECO was split in two: flow/eco.tcl repairs and places and ends after
+the incremental global route, writing 5_4_eco_placed.odb, and
+flow/eco_route.tcl does the detailed route, fill and the ECO's own
+extraction. The ECO now also repairs setup to a 12 ps margin on its
+extraction. Both were run on a copy of dev15's routed database
+(5_route_pre_eco.odb), from a copy of the scripts so that no edit reached a
+running session.
+
+eco-test-dev15-1 (6 threads): before the ECO the extraction read -5.2 ps of
+setup at 9 endpoints under the margin (worst lane 0's stage 4 twiddle
+first_q[123]) and -1.3 ps of hold. The ECO resized 4 cells (1 up, 3 to a
+faster threshold voltage), added 5 slew buffers and 3 hold buffers, and
+routed 29 nets again. After the ECO its extraction read +13.1 ps of setup
+and +5.0 ps of hold. The detailed route stopped on DRT-1231 at the same SI
+pin as before; with the wires of 166 nets on cells within 2 um of that
+register removed it routed on, but ended with 16 violations that stayed
+from about iteration 20 to 64 (end-of-line keepout, spacing and one short
+among lane 0's and lane 1's twiddle nets and a spectrum FIFO gate net).
+That draft did not fail on them.
+
+Probe eco-access-dev15 (flow/eco_access.tcl, ``make probe
+PROBE_SCRIPT=flow/eco_access.tcl`` with the register's name as
+ECO_ACCESS_INST, 3 threads, on a copy of the same database) runs the ECO up
+to its incremental global route and lists the changed cells, the cells
+beside each in its row and their distance from the register. It found the
+same 12 changed cells, none of them in the register's row within 4 um, and
+the nearest 28.4 um away in x and 1.6 um in y (a slew buffer in the FIFO's
+entry 14 gate). So the cause is not a cell that the ECO put beside the
+register, as the first reading of dev15 supposed.
+
+eco-test-dev15-2 (6 threads, the route part alone) retried in the same
+OpenROAD session: after the wires of 598 nets near the violations and then
+of all 129,744 signal and clock nets were removed, the route ended with the
+same 16 violations each time (the full route went 34,030, 3,459, 1,656, 37,
+16 and stayed there), where dev15's own detailed route from the global route
+had reached 0. A second detailed_route in one session keeps the router's
+view of the design from the first, as the trunk probes had found
+(DRT-0104), so flow/eco_route.tcl now runs each attempt in a process of its
+own, and also removes the wires of every net that a violation names.
+
+eco-test-dev15-3 (2 threads, the route part alone, on the same placed
+database): attempt 1 stopped on DRT-1231 at the same pin and removed the
+wires of 166 nets; attempt 2, in a new process, ended with 0 violations
+(764, 45, 13, 0) in 38 min 40 s, 0 antenna violations, and the ECO's
+extraction read +13.1 ps of setup and +5.0 ps of hold, with no slew or
+capacitance violation listed. So the DRT-1231 of dev15 is worked around by
+a new process after removing the wires around the pin; why the router's
+pin access on the routed database finds no access point for that pin was
+not traced. These figures are the ECO's own extraction, not the
+sign-off's, and dev15 has no final database.

@@ -285,3 +285,56 @@ groups stay slow under any hold, because their own nets reach most of the
 die (group 0 took 6 minutes 53 seconds for its first iteration with every
 other net as obstructions). The whole stage under the near hold was not
 measured.
+
+The trunk stage on dev16 (flow/trunk_stage.tcl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The group method with the near hold became the route stage's first step
+(``make trunk``). It routes all trunk nets of the global-routed database,
+takes every other net's pins off the route (459,701 pins and ports) and
+puts them back at the end, and colours the nets so that no net of a group
+has a window touching a window or a guide (grown by 1 um) of another net of
+the group. Two windows of one net whose pins lie more than 0.3 um apart are
+cut back 0.1 um apart at their midpoint. Each group routes in an OpenROAD
+process of its own; held trunk nets within 2 um of the group's guides stay
+FIXED wiring and the others become obstructions within 10 um of the guides.
+A group net named in a violation, or left with a wire outside its own
+windows, goes to a second pass with every other trunk net held.
+
+On dev16 (a copy of dev15 up to global routing, the RTL with the read
+pointer copies) the 752 trunk nets took 33 groups, from 77 nets down to 1.
+The first start, on 8 threads, routed groups 0 to 4 with no violation and
+stopped in group 5 on one 4 nm M2 short against obstructions beside a pin
+of ``clknet_0_u_history/u_bank3/tail_clk``; the obstructions named in the
+report were not found among the stage's closed areas or held wiring at that
+place (a query on group 4's database), so their source is not known. The
+stage then learned to resume from a kept group database
+(TRUNK_STAGE_RESUME) and to send a violating net to the second pass
+instead of stopping. Resumed at group 5, on 10 threads, group 5 routed with
+no violation (285 s against 530 s on 8 threads, with other wiring), and
+groups 6 to 32 on 13 threads. Every group ended with 0 violations, no held
+net changed and no wire below M6 outside its own windows, so no second pass
+ran:
+
+.. code-block:: text
+
+   [INFO FLW-1314] Pass 1 group 0: 77 nets, 0 held (0 near as FIXED wiring, 0 obstructions), route 283 s, 0 violations, held nets changed 0, 0 wires below M6 outside own windows, process 288 s (stopped run).
+   [INFO FLW-1314] Pass 1 group 6: 36 nets, 346 held (221 near as FIXED wiring, 6240 obstructions), route 227 s, 0 violations, held nets changed 0, 0 wires below M6 outside own windows, process 231 s, peak 10.9 GB.
+   [INFO FLW-1314] Pass 1 group 32: 1 nets, 751 held (55 near as FIXED wiring, 3586 obstructions), route 57 s, 0 violations, held nets changed 0, 0 wires below M6 outside own windows, process 61 s, peak 4.4 GB.
+   [INFO FLW-1315] Connections: 864947 lines, equal to the input's but the wire type of 752 routed nets.
+   [INFO FLW-1315] Trunk wires below M6 outside their own windows: 0 on 0 of 752 trunk nets (list in 5_1_trunk/remaining.txt).
+
+The group processes took 6,039 s in all (groups 0 to 4: 2,093 s on 8
+threads; groups 6 to 32: 57 to 231 s each on 13 threads). The yield-rules
+script on the stage's database (``make yield-rules
+YIELD_RULES_ODB=.../5_1_trunk.odb``, 1 thread), where only the trunk nets
+are routed:
+
+.. code-block:: text
+
+   PASS database routed                        752 nets with detailed wiring (target a routed database)
+   PASS clock trunk wiring below M6            0 wires, 0.000 um, on 752 trunk nets (target 0 outside pin access)
+
+So the trunk is at zero before the other nets route. Whether it stays at
+zero through the detailed route, the ECO and the final stage is the
+question of the rest of dev16 (runs/dev16.rst).

@@ -1,0 +1,136 @@
+dev16: the trunk stage through sign-off
+=======================================
+
+Run dev16 is a development run in the working checkout, not a clean
+rebuild. It is a copy of dev15 up to global routing (the RTL of a0c3107
+with the staging read pointer in copies, the global-route stage of 0a3d498),
+taken on through the route stage of 285023b: the trunk stage, the detailed
+route with the trunk held, the ECO with its route in separate processes,
+and the final stage, then the whole sign-off and the own checks. Its
+purpose was to see whether the trunk stage brings the yield-rule count to
+zero on a routed, filled and signed database. Stages ran from copies of the
+scripts, so that no edit reached a running session.
+
+.. image:: dev16/layout.png
+
+The final database of dev16 (``make image FLOW_RUN=dev16``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - result
+   * - trunk (flow/trunk_stage.tcl)
+     - 8, then 10 and 13 after a resume
+     - 752 trunk nets in 33 groups, every group 0 violations; 0 trunk wires
+       below M6 outside their own windows; connections equal to the input's
+       (864,947 lines); group processes 6,039 s in all
+       (runs/trunk-trials.rst)
+   * - detailed route (flow/detail_route.tcl)
+     - 12
+     - 0 violations after five iterations (34,394, 3,138, 1,440, 10, 0) in
+       21 min 54 s, peak 20.9 GB; ``Wiring of all 752 trunk nets unchanged
+       by the detailed route`` (FLW-1331)
+   * - ECO (flow/eco.tcl)
+     - 12
+     - before: +0.3 ps setup, -1.8 ps hold and 64 slew violations on the
+       ECO's extraction; 4 slew buffers, 2 cells resized for setup (5
+       endpoints under the 12 ps margin), 6 hold buffers, 12 cells and 28
+       nets changed, no trunk net among them (``0 of 752 held trunk nets
+       are routed again by the trunk stage``)
+   * - ECO route (flow/eco_route.tcl)
+     - 12
+     - attempt 1 ended with 0 violations (222, 2, 1, 0) in 8 min 15 s;
+       after: +16.1 ps setup and +5.4 ps hold on the ECO's extraction, no
+       slew or capacitance violation listed
+   * - final
+     - 12
+     - 6_final.odb and GDS
+
+Sign-off
+--------
+
+``signoff run signoff/mse.toml -j 8 -D run=dev16`` (2,097 s):
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1371 s
+           fail slew/func/TT: 67.904 ps (at most 60), g_lane[0].u_lane/u_stage1/out_valid$_SDFFE_PP0P_/CLK; 21 of 20817 pins over
+           fail slew/shift/TT: 67.904 ps (at most 60), g_lane[0].u_lane/u_stage1/out_valid$_SDFFE_PP0P_/CLK; 21 of 20817 pins over
+   FAIL  routing      5 of 6 items passed, 2097 s
+           fail rules/Corner_Spacing/M5: 1 in .../signoff-dev16/routing/violations.txt: clknet_0_u_history/u_bank4/tail_clk and u_history/u_bank4/tail_clk at 164.820 143.039 um
+   SIGNOFF FAIL mse (not signed off): 27 passed; failed: routing, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, among them LVS, DRC, slack (setup +16.1 ps,
+hold +5.3 ps, from the run's figures line) and the RTL match. The two
+misses:
+
+* **Corner spacing on M5 between two trunk nets.** Both nets are trunk
+  nets of u_history's bank 4 tail clock. The trunk stage holds a trunk net
+  that lies more than 2 um from the group's guides as obstruction shapes,
+  and the trunk-speed probes had already found that the router does not
+  check corner spacing against obstructions (runs/trunk-trials.rst,
+  "Holding a group more cheaply"). Which of the two nets was routed while
+  the other was an obstruction was not read. The router's own count was 0
+  at every step, so only the sign-off's deck finds it.
+* **Clock-pin slew at the typical corner.** r14 read 45.8 ps as its worst
+  clock-pin slew. Probes leaf-slew-dev16 and leaf-slew-r14
+  (flow/pin_net_probe.tcl through ``make probe``, 1 thread, on each final
+  database, PROBE_PIN the worst pin's register clock) read the register's
+  leaf net:
+
+  .. code-block:: text
+
+     dev16: net clknet_leaf_110_core_clk_regs, wire type ROUTED, trunk net 0
+     dev16: driver clkbuf_leaf_110_core_clk_regs BUFx12_ASAP7_75t_SL, 30 sinks
+     dev16: wire length (um): M2 23.9, M3 39.2, M4 19.2
+     dev16: pins' half-perimeter: 53.6 um
+     r14:   net clknet_leaf_114_core_clk_regs, wire type ROUTED, trunk net 0
+     r14:   driver clkbuf_leaf_114_core_clk_regs BUFx12_ASAP7_75t_SL, 30 sinks
+     r14:   wire length (um): M2 9.1, M3 39.4, M4 26.7
+     r14:   pins' half-perimeter: 55.2 um
+
+  So the leaf net is of the same size and driver on both, not a trunk net,
+  and dev16's route is 7 um longer with 14.8 um more on M2. Whether that
+  accounts for the slew, whether the 21 pins are all on this net, and
+  whether the held trunk or dev15's different tree made the route longer,
+  was not read; dev15 itself never reached sign-off. The probe stopped once
+  on a bad input, a pin name that the shell had cut (FLW-1095).
+
+Own checks
+----------
+
+``make -k checks FLOW_RUN=dev16 CHECK_THREADS=3`` passed all four:
+
+.. code-block:: text
+
+   PASS database routed                        129746 nets with detailed wiring (target a routed database)
+   PASS shapes on reserved M6 and M7 tracks    0 (signal 0, clock 0, supply 0) (target 0)
+   PASS clock trunk wiring below M6            0 wires, 0.000 um, on 752 trunk nets (target 0 outside pin access)
+   PASS unpadded cells with 5+ signal pins     0 of 34559 (target 0, one free site each side)
+   YIELD RULES: all counts zero
+   SCAN SHIFT: all 16 chains shift, every scan register on a chain
+   FOUR STATE: all control outputs known
+   PASS core_clk skew                  69.7 ps (target at most 80 ps)
+   PASS core_clk insertion delay       337.0 ps (target at most 350 ps)
+   CLOCK REPORT: all targets met
+
+So the three yield-rule counts are zero on a routed, filled database for
+the first time, and the trunk stays where the stage put it through the
+detailed route, the ECO and the final stage. The clock meets its limits;
+against the design targets the skew is within 70 ps (69.7) and the
+insertion delay misses 335 ps by 2.0 ps. The difference between the global
+route's estimate and extraction was not measured on dev16.
+
+What is open
+------------
+
+dev16 is not signed off and not a clean rebuild. Open from it: the M5
+corner spacing between held and routed trunk wiring, the clock-pin slew on
+one leaf net, the insertion-delay target, and the run time of the trunk
+stage (about 1 h 40 min of group processes on 8 to 13 threads here, against
+a whole flow of about 3 h 10 min for r14).

@@ -30,18 +30,29 @@ signed off**. The RTL and the outline are frozen at commit 10d7708: core
 288.738 x 169.830 um, die 292.410 x 171.990 um (die_area_um2 50,291.6).
 
 Since r14 the RTL registers the staging read pointer in copies (the cause
-of r14's worst setup path), the clock refinement's code was tidied without
-changing its result, and probes on r14's global route found how to route
-and hold the clock trunk (runs/trunk-trials.rst). No full run of the
-current commit has been made yet, so every figure below is r14's. A
-development run of the new RTL in the working checkout (dev15, a0c3107
-to 0a3d498, runs/dev15.rst) routed it without the trunk stage. Its clock tree reads
-340.3 ps of insertion delay and 71.7 ps of skew before the ECO, within the
-limits but not the design targets, and after the ECO's setup repair on its
-own extraction its worst path, now in a twiddle multiplier, is at +0.1 ps.
-So the copies alone do not give the 12 ps setup margin that the plan aims
-at. Its ECO stopped on a register pin without access (DRT-1231), which
-removing the nearby wires did not cure, so dev15 has no sign-off.
+of r14's worst setup path), and the route stage routes the clock trunk
+first: flow/trunk_stage.tcl routes the trunk nets alone in groups whose
+pin-access windows do not touch, holds them with wire type FIXED through the
+detailed route and the ECO, and the ECO repairs setup to a 12 ps margin and
+runs each detailed-route attempt in a process of its own (doc/plan.rst,
+Floorplan). No clean run of the current commit has been made yet, so every
+figure in the table below is r14's.
+
+Development run dev16 (the new RTL up to global routing from dev15, then
+the route stage of 285023b, in the working checkout on 8 to 13 threads,
+runs/dev16.rst) is the first run whose yield-rule counts are all zero: 0
+trunk wires below M6 on 752 trunk nets of the final database, every own
+check passing, and a clock of 337.0 ps insertion delay and 69.7 ps skew
+(limits met; the 335 ps design target missed by 2.0 ps). Its sign-off
+passed 27 checks with setup at +16.1 ps and hold at +5.3 ps, and failed
+two: one M5 corner-spacing violation between two trunk nets of history
+bank 4's tail clock, which the router does not check against the
+obstructions that stand for held trunk wiring, and a clock-pin slew of
+67.9 ps against 60 ps at 21 register clock pins (worst on one leaf net of
+30 registers). So dev16 is **not signed off** either. The earlier
+development run dev15 (runs/dev15.rst) showed that the ECO's stop on a pin
+without access (DRT-1231) clears when the route runs again in a new
+process.
 
 Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
 layout is that of run r12, whose views, integration notes and `--release`
@@ -52,11 +63,13 @@ Closed: every sign-off check on r14; scan shift, four-state reset and the
 clock report, with 329.5 ps of insertion delay and 66.4 ps of skew; the
 rebuild from committed files in one pass; hand-off views of release 1.0
 whose timing models follow the block within 10 ps; three of the five
-surviving mutants, proved equivalent. Open: trunk wiring below M6, a
-release run of r14, an RTL match that failed once at release 1.0, two
-survivors that the specification cannot fail, DRC on all windows, the
-CI time, and for the current RTL the 12 ps setup aim, the clock design
-targets and the ECO's stop on dev15 (see Open items).
+surviving mutants, proved equivalent; on dev16, trunk wiring below M6 at
+zero and setup at +16.1 ps. Open: a clean run and a release of the current
+commit, dev16's two sign-off misses (trunk corner spacing, clock-pin slew)
+and its 2.0 ps over the insertion-delay target, the trunk stage's run time,
+an RTL match that failed once at release 1.0, two survivors that the
+specification cannot fail, DRC on all windows and the CI time (see Open
+items).
 
 ## Targets and results
 
@@ -102,30 +115,30 @@ row says otherwise.
   files, and a repeat of the RTL match on r14 under load passed
   (rtl-repeat-r14, 51f5e23), so the cause is still not known. The sign-off's
   patience is now 8 (runs/r12.rst).
-- Yield rule: clock trunk nets use M2 to M5 beyond pin access, 2,387 wires
-  (1,081.5 um) on r14. Pin access is derived from the technology LEF
-  (doc/plan.rst, Floorplan), and each wire is counted by cause: 647 M5 steps
-  between M6 tracks, 1,473 landing jogs of pin via stacks, 267 runs. The
-  detailed router does not hold a net to its M6-M7 global route and has no
-  per-net layer range. Of three attempts on r10's trunk nets routed alone
-  (trunk-trial runs, 8cde066), closing M2 to M5 outside the pin-access
-  windows left the fewest (982), and it is not yet a flow, because the trunk
-  wiring would have to be held while the other nets route. Probes on
-  r14's global route have since shown both halves: trunk wiring encoded
-  with wire type FIXED stays in place through the full detailed route and
-  an ECO's incremental routes (trunk-hold-r14, c94608c), and the trunk nets routed
-  in 11 groups, each with only its own windows open, leave 137 wires
-  (trunk-groups-r14, cda3df5). The groups take 2 hours 43 minutes on 4 threads,
-  about 15 minutes each whatever their size, so they are not yet a flow
-  stage. Drawing the trunk by script joined 703 of 787 nets
-  (trunk-draw-r14, a62755c).
+- Yield rule: clock trunk nets used M2 to M5 beyond pin access, 2,387
+  wires (1,081.5 um) on r14, the last signed run, because the detailed
+  router does not hold a net to its M6-M7 global route. The route stage now
+  routes the trunk first by groups of non-touching windows and holds it
+  FIXED (flow/trunk_stage.tcl); on dev16 the yield-rules script counts 0
+  trunk wires below M6 on the final database, but dev16 is a development
+  run and its sign-off failed, so signoff/pending keeps the item open until
+  a clean run passes. The stage's group processes took about 1 h 40 min on
+  dev16 (8 to 13 threads), so a clean run now takes about five hours.
+- dev16's sign-off misses: one M5 corner spacing between
+  `clknet_0_u_history/u_bank4/tail_clk` and `u_history/u_bank4/tail_clk`
+  (the trunk stage holds far trunk nets as obstructions, against which the
+  router does not check corner spacing), and clock-pin slew of 67.9 ps at
+  21 of 20,817 register clock pins at the typical corner (limit 60 ps; worst
+  on `clknet_leaf_110_core_clk_regs`, 30 registers). Neither cause was traced
+  further in this change (runs/dev16.rst).
 - Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12,
   0bf0af2). One path sets it, lane 0's staging read pointer to spectrum_tx's
   beat register, whose capture clock the refinement brought 3.3 ps further
   forward than its launch clock, behind four buffers in series on one select
   bit (runs/r14.rst). The RTL now registers the read pointer in eight copies,
-  one per 16 bits of the beat (bench, coverage and mutants pass), which no
-  routed run has judged yet. A clean rebuild of 5a4f26f
+  one per 16 bits of the beat (bench, coverage and mutants pass), and the
+  ECO repairs setup to a 12 ps margin; dev16's sign-off read +16.1 ps, not
+  yet on a clean run. A clean rebuild of 5a4f26f
   (the same flow) on another machine read +3.4 ps on the same path, with
   every figure up to global routing equal to r14's, so the routed result
   does not repeat across machines and the margin does not cover the
