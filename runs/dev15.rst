@@ -150,8 +150,13 @@ eco-test-dev15-3 (2 threads, the route part alone, on the same placed
 database): attempt 1 stopped on DRT-1231 at the same pin and removed the
 wires of 166 nets; attempt 2, in a new process, ended with 0 violations
 (764, 45, 13, 0) in 38 min 40 s, 0 antenna violations, and the ECO's
-extraction read +13.1 ps of setup and +5.0 ps of hold, with no slew or
-capacitance violation listed. So the DRT-1231 of dev15 is worked around by
+extraction read +13.1 ps of setup and +5.0 ps of hold. Its slew report
+still listed 22 pins in u_front_end/u_conj2 over the 320 ps limit, by up
+to 19.2 ps. Before the ECO the same report listed 144 (64 and 57 in the two
+lanes' staging buffers, these 22, and one in the FIFO's entry 14 gate), and
+the ECO's slew repair, which found 6 violations on its own estimate, mended
+all but the 22. Which net carries them was not read. On dev16 the report
+after the ECO lists none. So the DRT-1231 of dev15 is worked around by
 a new process after removing the wires around the pin; why the router's
 pin access on the routed database finds no access point for that pin was
 not traced. These figures are the ECO's own extraction, not the
