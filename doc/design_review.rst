@@ -262,11 +262,12 @@ built. Each row names the run or test that covers it.
        stops the stage.
      - eco-test-dev15-2 (same session, 16 violations stayed);
        eco-test-dev15-3 (runs/README.rst)
-   * - The trunk stage holds trunk nets far from a group's guides as
-       obstruction shapes, and the detailed router does not check corner
-       spacing against obstructions: dev16's sign-off found one M5 corner
-       spacing between two trunk nets of history bank 4's tail clock, with
-       the router's count at 0.
+   * - dev16's sign-off found one M5 corner spacing between two trunk nets
+       of history bank 4's tail clock, routed in different groups of the
+       trunk stage, with the router's count at 0. The stage holds trunk
+       nets far from a group's guides as obstruction shapes, against which
+       the router does not check corner spacing (trunk-speed probes);
+       whether that hold applied at this place was not read.
      - serious
      - None yet. Candidates: hold every trunk net within reach of the
        group's wiring as FIXED wiring, or route the violating pair again

@@ -70,13 +70,16 @@ hold +5.3 ps, from the run's figures line) and the RTL match. The two
 misses:
 
 * **Corner spacing on M5 between two trunk nets.** Both nets are trunk
-  nets of u_history's bank 4 tail clock. The trunk stage holds a trunk net
-  that lies more than 2 um from the group's guides as obstruction shapes,
-  and the trunk-speed probes had already found that the router does not
-  check corner spacing against obstructions (runs/trunk-trials.rst,
-  "Holding a group more cheaply"). Which of the two nets was routed while
-  the other was an obstruction was not read. The router's own count was 0
-  at every step, so only the sign-off's deck finds it.
+  nets of u_history's bank 4 tail clock: ``clknet_0_...`` was routed in
+  group 0 and ``u_history/u_bank4/tail_clk`` in group 8 (the stage's
+  pass1.groups). In group 8 the held net was FIXED wiring if its wiring
+  came within 2 um of the group's guides and obstruction shapes otherwise;
+  the two nets meet at the root buffer's pins, but whether the violation
+  lies there, and so which hold applied at its place, was not read. The
+  trunk-speed probes had found that the router does not check corner
+  spacing against obstructions (runs/trunk-trials.rst, "Holding a group
+  more cheaply"). The router's own count was 0 at every step, so only the
+  sign-off's deck finds it.
 * **Clock-pin slew at the typical corner.** r14 read 45.8 ps as its worst
   clock-pin slew. Probes leaf-slew-dev16 and leaf-slew-r14
   (flow/pin_net_probe.tcl through ``make probe``, 1 thread, on each final

@@ -46,8 +46,8 @@ check passing, and a clock of 337.0 ps insertion delay and 69.7 ps skew
 (limits met; the 335 ps design target missed by 2.0 ps). Its sign-off
 passed 27 checks with setup at +16.1 ps and hold at +5.3 ps, and failed
 two: one M5 corner-spacing violation between two trunk nets of history
-bank 4's tail clock, which the router does not check against the
-obstructions that stand for held trunk wiring, and a clock-pin slew of
+bank 4's tail clock, which the router's own check did not find, and a
+clock-pin slew of
 67.9 ps against 60 ps at 21 register clock pins (worst on one leaf net of
 30 registers). So dev16 is **not signed off** either. The earlier
 development run dev15 (runs/dev15.rst) showed that the ECO's stop on a pin
@@ -126,8 +126,8 @@ row says otherwise.
   dev16 (8 to 13 threads), so a clean run now takes about five hours.
 - dev16's sign-off misses: one M5 corner spacing between
   `clknet_0_u_history/u_bank4/tail_clk` and `u_history/u_bank4/tail_clk`
-  (the trunk stage holds far trunk nets as obstructions, against which the
-  router does not check corner spacing), and clock-pin slew of 67.9 ps at
+  (routed in the stage's groups 0 and 8; the router counted 0 violations
+  throughout), and clock-pin slew of 67.9 ps at
   21 of 20,817 register clock pins at the typical corner (limit 60 ps; worst
   on `clknet_leaf_110_core_clk_regs`, 30 registers). Neither cause was traced
   further in this change (runs/dev16.rst).
