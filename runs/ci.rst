@@ -13,6 +13,8 @@ HOME, with the target's own last line:
    test: bench side exit 0, flow side exit 0, 2930 s
    ci-f4e8e38 (nothing else running):
    test: bench side exit 0, flow side exit 0, 2924 s
+   ci-45f4441 (nothing else running, 2026-12-28):
+   test: bench side exit 0, flow side exit 0, 1964 s
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +28,9 @@ HOME, with the target's own last line:
    * - ci-f4e8e38, parallel
      - 48.7 min
      - 7 min
+   * - ci-45f4441, parallel
+     - 32.7 min
+     - not read
 
 CI itself, on a clean checkout of 611e3f3 after that commit landed, passed in
 1,507 s (25.1 minutes) by its own report, so the local runs above were about
