@@ -459,6 +459,16 @@ does not give yet.
      - 16 router violations
      - \-
      - dev15.rst
+   * - dev16 trunk stage, first start
+     - dev16's global route, the trunk stage of 285023b's draft, 8 threads
+     - groups 0 to 4 routed (0 violations); group 5 stopped on one 4 nm M2 short against obstructions (FLW-1319); resumed from group 4's database
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 router violation
+     - \-
+     - trunk-trials.rst
    * - dev16
      - dev15 to global routing, then the route stage of 285023b in the working checkout, 8 to 13 threads, not a clean rebuild
      - trunk stage (752 nets, 33 groups), detailed route with the trunk held, ECO, final; SIGNOFF FAIL (routing: 1 M5 corner spacing between two trunk nets; clocks: clock-pin slew 67.9 ps at 21 pins); own checks pass, yield rules all zero, clock 337.0 / 69.7 ps
@@ -519,7 +529,7 @@ does not give yet.
      - \-
      - 25,340.5 at synthesis
      - dev15.rst
-   * - ci-f935736, ci-f4e8e38
+   * - ci-f935736, ci-f4e8e38, ci-45f4441
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
      - \-

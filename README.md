@@ -119,12 +119,12 @@ row says otherwise.
   wires (1,081.5 um) on r14, the last signed run, because the detailed
   router does not hold a net to its M6-M7 global route. The route stage now
   routes the trunk first by groups of non-touching windows and holds it
-  FIXED (flow/trunk_stage.tcl); on dev16 the yield-rules script counts 0
+  FIXED (flow/trunk_stage.tcl); on dev16 (285023b) the yield-rules script counts 0
   trunk wires below M6 on the final database, but dev16 is a development
   run and its sign-off failed, so signoff/pending keeps the item open until
   a clean run passes. The stage's group processes took about 1 h 40 min on
   dev16 (8 to 13 threads), so a clean run now takes about five hours.
-- dev16's sign-off misses: one M5 corner spacing between
+- dev16's sign-off misses (285023b's route stage): one M5 corner spacing between
   `clknet_0_u_history/u_bank4/tail_clk` and `u_history/u_bank4/tail_clk`
   (routed in the stage's groups 0 and 8; the router counted 0 violations
   throughout), and clock-pin slew of 67.9 ps at
@@ -137,7 +137,7 @@ row says otherwise.
   forward than its launch clock, behind four buffers in series on one select
   bit (runs/r14.rst). The RTL now registers the read pointer in eight copies,
   one per 16 bits of the beat (bench, coverage and mutants pass), and the
-  ECO repairs setup to a 12 ps margin; dev16's sign-off read +16.1 ps, not
+  ECO repairs setup to a 12 ps margin; dev16's sign-off (285023b) read +16.1 ps, not
   yet on a clean run. A clean rebuild of 5a4f26f
   (the same flow) on another machine read +3.4 ps on the same path, with
   every figure up to global routing equal to r14's, so the routed result
