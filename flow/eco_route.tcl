@@ -21,7 +21,7 @@ if {$attempt == 0} {
     set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $script >& $log} message]
     catch {puts [exec grep -E {FLW-09|Number of violations|DRT-1231|rror} $log]}
     if {$failed} {
-      utl::error FLW 986 "ECO route attempt $attempt failed (log $log): [lindex [split $message \n] end]"
+      utl::error FLW 989 "ECO route attempt $attempt failed (log $log): [lindex [split $message \n] end]"
     }
     if {![file exists $::env(RESULTS_DIR)/5_4_eco_retry_$attempt.odb]} {
       break
@@ -63,6 +63,14 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 # and the route runs again in a new process. Held wiring (type FIXED) stays. The third time every other
 # signal and clock wire goes and the guides stay, which costs a whole detailed route, and after that the
 # stage stops.
+# A signal or clock net that is wired and not held loses its wiring; returns 1 if it did.
+proc clear_wire {net} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
 proc near_boxes {block boxes reach} {
   set cleared 0
   foreach inst [$block getInsts] {
@@ -81,10 +89,8 @@ proc near_boxes {block boxes reach} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"
-          && [$net getWireType] ne "FIXED"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      if {$net ne "NULL"} {
+        incr cleared [clear_wire $net]
       }
     }
   }
@@ -114,10 +120,7 @@ proc clear_violation_nets {block report} {
     if {$net eq "NULL"} {
       utl::error FLW 988 "The violation report names the net $name, which the database lacks."
     }
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
+    incr cleared [clear_wire $net]
   }
   return $cleared
 }
@@ -161,10 +164,7 @@ if {$cause ne ""} {
   } else {
     set cleared 0
     foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
+      incr cleared [clear_wire $net]
     }
     utl::warn FLW 983 "Detailed route $cause again; removed the wires of all $cleared signal and clock nets\
       that are not held, routing again in a new process."
