@@ -489,6 +489,16 @@ does not give yet.
      - \-
      - \-
      - dev16.rst
+   * - eco-route-check
+     - ce8a4db's flow/eco_route.tcl (the clearing test as one procedure) on a copy of dev16's placed ECO database, 12 threads
+     - ECO route: attempt 1, 0 violations (222, 2, 1, 0), as in dev16
+     - +16.1 (ECO's extraction)
+     - \-
+     - +5.4
+     - \-
+     - 0 router violations
+     - \-
+     - dev16.rst
    * - eco-access-dev15
      - flow/eco_access.tcl of this change on a copy of dev15's routed database, 3 threads
      - ECO to its incremental global route: 12 changed cells, none beside the register whose SI pin had no access point (nearest 28.4 um away)

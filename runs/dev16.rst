@@ -129,6 +129,12 @@ against the design targets the skew is within 70 ps (69.7) and the
 insertion delay misses 335 ps by 2.0 ps. The difference between the global
 route's estimate and extraction was not measured on dev16.
 
+The ECO route of ce8a4db, whose only change is that the test for a wire
+that may be cleared became one procedure, was run again on a copy of
+dev16's placed ECO database (eco-route-check, 12 threads): the same
+iterations (222, 2, 1, 0) and +16.1 / +5.4 ps on the ECO's extraction. Its
+retry paths were not exercised there.
+
 What is open
 ------------
 
