@@ -1,6 +1,6 @@
 utl::set_metrics_stage "detailedroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_trunk.odb 5_1_grt.sdc
+load_design 5_1_trunk_check.odb 5_1_grt.sdc
 source $::env(MSE_PROJECT_DIR)/flow/trunk_common.tcl
 source_step_tcl PRE DETAIL_ROUTE
 if { ![grt::have_routes] } {

@@ -77,13 +77,19 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/global_route_
 # CLOCK TRUNK AND DETAILED ROUTE
 # The trunk nets are routed on M6 and M7 first, group by group, and held FIXED through the detailed route of
 # every other net.
-trunk: $(FLOW_RESULTS)/5_1_trunk.odb
+trunk: $(FLOW_RESULTS)/5_1_trunk_check.odb
 
 $(FLOW_RESULTS)/5_1_trunk.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl \
 		$(PROJECT_DIR)/scripts/pin_access.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trunk_stage.tcl RUN_LOG_NAME_STEM=5_1_trunk
 
-$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_trunk.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_common.tcl
+# The router's rule check then runs on the trunk wiring, and a trunk net that takes part in a break that it
+# confirms is routed again by the trunk stage's rule (flow/trunk_check.tcl).
+$(FLOW_RESULTS)/5_1_trunk_check.odb: $(FLOW_RESULTS)/5_1_trunk.odb $(FLOW_DIR)/trunk_check.tcl \
+		$(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trunk_check.tcl RUN_LOG_NAME_STEM=5_1_trunk_check
+
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_trunk_check.odb $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/trunk_common.tcl
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 
 # CLOCK TRUNK TRIALS
