@@ -107,6 +107,73 @@ dict for {name arrival} $late_leaves {
   utl::info FLW 986 "Leaf buffer $name to BUFx16f (a sink at $arrival ps)."
 }
 
+# SLOW CLOCK LEAVES
+# Sign-off allows 60 ps of slew at each register clock pin at the typical corner. dev16 read 67.9 ps there at
+# registers of clknet_leaf_110_core_clk_regs, one BUFx12 driving 30 registers over 82 um of wire: on the
+# sign-off's slow-corner parasitics 30 ps at the buffer's output and up to 70 ps at its farthest registers, so
+# the wire made the slew (runs/dev16.rst). A buffer-driven leaf net whose slowest register clock pin reads more
+# than 55 ps here (this extraction reads about the sign-off's slow corner, which read 2.5 ps over the typical
+# one on dev16) is split as the clock-tree stage splits wide leaf nets: the two-means partition of its
+# registers along the longer side, a copy of the driver on the same input net for the second group, and each
+# buffer at the middle of its group. Legalization and routing below treat both as new or moved cells; the
+# trunk net that feeds them is routed again by the trunk stage's rule.
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+  if {$slew <= 55.0} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {![dict exists $slow_leaves [$net getName]] || [dict get $slow_leaves [$net getName]] < $slew} {
+    dict set slow_leaves [$net getName] $slew
+  }
+}
+dict for {name slew} $slow_leaves {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::warn FLW 1350 [format "Leaf net %s reads %.1f ps at a register clock pin, and no buffer drives it: not\
+      split." $name $slew]
+    continue
+  }
+  set driver [$driver getInst]
+  set registers {}
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    lappend registers $iterm
+    set box [$iterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  lassign [two_means $points [expr {$width >= $height ? 0 : 1}]] sides seeds
+  set second [lsearch -all -exact $sides 1]
+  if {[llength $second] == 0 || [llength $second] == [llength $points]} {
+    utl::warn FLW 1351 [format "Leaf net %s reads %.1f ps, and its registers do not part in two: not split." \
+      $name $slew]
+    continue
+  }
+  lassign [split_net $driver $net [lmap i $second { lindex $registers $i }]] buffer half
+  foreach inst [list $driver $buffer] seed $seeds {
+    lassign $seed x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 1352 [format "Split %s (%.1f ps; %.1f x %.1f um): %d of %d registers onto %s." $name $slew \
+    [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [llength $second] [llength $registers] \
+    [$half getName]]
+}
+
 # DESIGN RULES AND TIMING
 # The hold margin covers the difference between this extraction and the sign-off's timing of the same routes.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -134,11 +201,12 @@ foreach {outside ports} $early_inputs {
 }
 
 # LEGALIZATION
-# Cells that the ECO neither added nor resized are locked while the new ones are legalized.
+# Cells that the ECO neither added, resized nor moved are locked while the others are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

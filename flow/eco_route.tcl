@@ -40,7 +40,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 if {$attempt > 1} {
   load_design 5_4_eco_retry_[expr {$attempt - 1}].odb 5_route.sdc
 } elseif {[file size $::env(RESULTS_DIR)/5_4_eco_trunks.txt] > 0} {
-  load_design 5_4_eco_trunk.odb 5_route.sdc
+  load_design 5_4_eco_trunk_check.odb 5_route.sdc
 } else {
   load_design 5_4_eco_placed.odb 5_route.sdc
 }

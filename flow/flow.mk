@@ -136,15 +136,19 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl \
 		$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/clock_nets.tcl \
-		$(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl
+		$(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl $(FLOW_DIR)/trunk_check.tcl
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	rm -f $(FLOW_RESULTS)/5_4_eco_trunk.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco_trunk.odb $(FLOW_RESULTS)/5_4_eco_trunk_check.odb
 	if [ -s $(FLOW_RESULTS)/5_4_eco_trunks.txt ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trunk_stage.tcl RUN_LOG_NAME_STEM=5_5_eco_trunk \
 	    TRUNK_STAGE_INPUT=$(FLOW_RESULTS)/5_4_eco_placed.odb TRUNK_STAGE_OUTPUT=$(FLOW_RESULTS)/5_4_eco_trunk.odb \
 	    TRUNK_STAGE_NETS=$(FLOW_RESULTS)/5_4_eco_trunks.txt TRUNK_STAGE_WORK=$(FLOW_RESULTS)/5_5_eco_trunk \
-	    TRUNK_STAGE_LOGS=$(FLOW_LOGS)/5_5_eco_trunk; \
+	    TRUNK_STAGE_LOGS=$(FLOW_LOGS)/5_5_eco_trunk && \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trunk_check.tcl RUN_LOG_NAME_STEM=5_5_eco_trunk_check \
+	    TRUNK_CHECK_INPUT=$(FLOW_RESULTS)/5_4_eco_trunk.odb TRUNK_CHECK_OUTPUT=$(FLOW_RESULTS)/5_4_eco_trunk_check.odb \
+	    TRUNK_CHECK_NETS=$(FLOW_RESULTS)/5_4_eco_trunks.txt TRUNK_CHECK_WORK=$(FLOW_RESULTS)/5_5_eco_trunk_check \
+	    TRUNK_CHECK_LOGS=$(FLOW_LOGS)/5_5_eco_trunk_check || exit 1; \
 	fi
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 

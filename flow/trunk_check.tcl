@@ -11,7 +11,8 @@
 # counted and left to the detailed route and the sign-off. Each check and each route is an OpenROAD process
 # of its own.
 # Input and output: TRUNK_CHECK_INPUT and TRUNK_CHECK_OUTPUT (databases), its folder TRUNK_CHECK_WORK, logs in
-# TRUNK_CHECK_LOGS. The ECO runs it again on the database of its own trunk route.
+# TRUNK_CHECK_LOGS. The ECO runs it again on the database of its own trunk route, with the trunk nets that it
+# routed listed in TRUNK_CHECK_NETS (a file, one name a line): the check then covers those nets' boxes only.
 source $::env(MSE_PROJECT_DIR)/flow/trunk_common.tcl
 
 proc check_setting {name default} {
@@ -123,15 +124,46 @@ switch -- [check_setting TRUNK_CHECK_STEP driver] {
     foreach net [trunk_nets $block] {
       dict set is_trunk [$net getName] 1
     }
-    set report $work/round$round.rpt
     set seconds [clock seconds]
-    drt::check_drc -output_file $report -marker_name trunk_check
-    set seconds [expr {[clock seconds] - $seconds}]
-    set count [[$block findMarkerCategory trunk_check] getMarkerCount]
-    set markers [read_markers $report $dbu]
-    if {[llength $markers] != $count} {
-      utl::error FLW 1341 "Round $round: the check counted $count markers and its report lists [llength $markers]."
+    if {[check_setting TRUNK_CHECK_NETS ""] eq ""} {
+      set report $work/round$round.rpt
+      drt::check_drc -output_file $report -marker_name trunk_check
+      set count [[$block findMarkerCategory trunk_check] getMarkerCount]
+      set markers [read_markers $report $dbu]
+      if {[llength $markers] != $count} {
+        utl::error FLW 1341 "Round $round: the check counted $count markers and its report lists\
+          [llength $markers]."
+      }
+    } else {
+      # In the ECO every other net is wired, so the check covers the box of each listed net's wiring, grown
+      # by 1 um, and keeps the markers that name a listed net.
+      set listed [read_lines $::env(TRUNK_CHECK_NETS)]
+      set markers {}
+      set part 0
+      foreach name $listed {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+          utl::error FLW 1349 "Round $round: listed trunk net $name is missing or has no wiring."
+        }
+        set xs {}
+        set ys {}
+        foreach shape [wire_shapes $net] {
+          lassign $shape layer x0 y0 x1 y1
+          lappend xs $x0 $x1
+          lappend ys $y0 $y1
+        }
+        set area [grow_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+          [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] $dbu]
+        set report $work/round${round}_net[incr part].rpt
+        drt::check_drc -box $area -output_file $report -marker_name trunk_check_net$part
+        foreach marker [read_markers $report $dbu] {
+          if {$name in [lindex $marker 3] && $marker ni $markers} {
+            lappend markers $marker
+          }
+        }
+      }
     }
+    set seconds [expr {[clock seconds] - $seconds}]
     set again {}
     set boxes {}
     set others 0
