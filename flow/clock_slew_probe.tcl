@@ -1,9 +1,9 @@
 # CLOCK SLEW PROBE
 # Reads a routed database of the run (its file in PROBE_ODB, its SDC beside it) with the parasitics in
-# PROBE_SPEF_SLOW and PROBE_SPEF_FAST (one SPEF for each of the flow's corners) and prints, for the PROBE_COUNT register clock pins with the highest slew at either
-# corner, the pin's slew, its net, the net's driver with the slew at the driver's input and output, the
-# driver's cell and the net's sink count and routed length on each layer, so that a slow pin can be told
-# apart as a wire's or a driver's (make probe PROBE_SCRIPT=flow/clock_slew_probe.tcl
+# PROBE_SPEF_SLOW and PROBE_SPEF_FAST (one SPEF for each of the flow's corners) and prints, for the
+# PROBE_COUNT register clock pins with the highest slew, the pin's slew, its net, the net's driver with the
+# slew at the driver's input and output, the driver's cell and the net's sink count and routed length on each
+# layer, so that a slow pin can be told apart as a wire's or a driver's (make probe PROBE_SCRIPT=flow/clock_slew_probe.tcl
 # PROBE_ODB=.../6_final.odb PROBE_SPEF_SLOW=... PROBE_SPEF_FAST=...). Stops if a SPEF is missing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MSE_PROJECT_DIR)/flow/trunk_common.tcl
@@ -19,14 +19,10 @@ set count [expr {[info exists ::env(PROBE_COUNT)] ? $::env(PROBE_COUNT) : 30}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc use_corner {name} {
-  set scene [sta::find_scene $name]
-  if {$scene eq "NULL" || $scene eq ""} {
-    utl::error FLW 1092 "No corner $name."
-  }
-  sta::set_cmd_scene $scene
-}
-proc slew_ps {pin_name corner} {
+# The slew that the session reads at a pin, the larger of rise and fall. Switching the command corner with
+# sta::set_cmd_scene did not change it (clock-slew-dev16 read the same figures for both), and the figures
+# equal the sign-off's slow-corner report, so they are the slow corner's.
+proc slew_ps {pin_name} {
   set pin [get_pins $pin_name]
   set vertex [lindex [$pin vertices] 0]
   set worst 0.0
@@ -39,12 +35,7 @@ proc slew_ps {pin_name corner} {
 set rows {}
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-  set worst 0.0
-  foreach corner {slow fast} {
-    use_corner $corner
-    set worst [expr {max($worst, [slew_ps $name $corner])}]
-  }
-  lappend rows [list $worst $name]
+  lappend rows [list [slew_ps $name] $name]
 }
 set rows [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]]
 set seen_nets {}
@@ -77,11 +68,8 @@ foreach row $rows {
     lappend text "$layer [format %.1f [expr {double($length) / $dbu}]]"
   }
   set slews {}
-  foreach corner {slow fast} {
-    use_corner $corner
-    foreach term {A Y} {
-      lappend slews "$corner $term [format %.1f [expr {[slew_ps $driver_name/$term $corner] * 1e12}]]"
-    }
+  foreach term {A Y} {
+    lappend slews "$term [format %.1f [expr {[slew_ps $driver_name/$term] * 1e12}]]"
   }
   puts "  net $net_name: driver $driver_name [[$driver_inst getMaster] getName],\
     [expr {[llength [$net getITerms]] - 1}] sinks, wire (um) [join $text {, }]; driver slew (ps) [join $slews {, }]"

@@ -539,6 +539,36 @@ does not give yet.
      - \-
      - 25,340.5 at synthesis
      - dev15.rst
+   * - xp-tail
+     - 285023b's trunk_stage.tcl (route of given nets) on a copy of dev16's trunk database, u_history/u_bank4/tail_clk alone, 4 threads
+     - trunk stage, one net: 0 violations counted, the same M5 corner spacing drawn (shape-xp-tail, flow/shape_probe.tcl)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations, 1 rule-check marker
+     - \-
+     - dev16.rst
+   * - xp-check
+     - efee0fa's flow/trunk_check.tcl on a copy of dev16's trunk database, 4 threads
+     - trunk rule check: 16 markers, 1 confirmed, tail_clk routed again, second round none confirmed (541 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 confirmed markers
+     - \-
+     - dev16.rst
+   * - eco-split-dev16
+     - 7a8b554's ECO (split of slow clock leaves, trunk check of the ECO's trunk route) on a copy of dev16's database before the ECO, 3-4 threads
+     - ECO and ECO route: 3 leaf nets split, 3 trunk nets routed again, route 0 violations; slowest register clock pin 49.5 ps (clock-slew-eco-split) against 70.4
+     - +10.3 (ECO's extraction)
+     - \-
+     - +3.3
+     - \-
+     - 0 router violations
+     - \-
+     - dev16.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

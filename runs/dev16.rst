@@ -135,6 +135,86 @@ dev16's placed ECO database (eco-route-check, 12 threads): the same
 iterations (222, 2, 1, 0) and +16.1 / +5.4 ps on the ECO's extraction. Its
 retry paths were not exercised there.
 
+Tracing the two misses
+----------------------
+
+These probes ran after dev16's sign-off, on dev16's databases, with the
+commits named.
+
+**Corner spacing.** flow/shape_probe.tcl (efee0fa, ``make probe``, 2
+threads) lists the shapes in a box and runs the router's rule check there.
+On 6_final.odb, box 164.3 142.5 to 165.3 143.5 um (shape-dev16), the M5
+corner spacing lies between the M5 enclosures of
+``clknet_0_u_history/u_bank4/tail_clk``'s via stack at the root buffer's
+output (164.821 to 164.867 um) and ``u_history/u_bank4/tail_clk``'s via
+stack from the clock gate's GCLK pin up to M6 (164.773 to 164.819 um). The check
+marks it with the nets FIXED as read and with them set ROUTED (1 marker
+each). On a copy of dev16's trunk database, ``u_history/u_bank4/tail_clk``
+was routed again alone by the trunk stage's own route of given nets
+(xp-tail, 285023b's trunk_stage.tcl, 4 threads, 86 s): 9 held nets near it
+as FIXED wiring, ``clknet_0_...`` among them, the router counted 0
+violations, and the probe found the same shapes and the same marker
+(shape-xp-tail). So the router misses this break against FIXED wiring that
+it sees, and only a rule check after the route finds it.
+
+A check of the whole trunk database (drt::check_drc, 4 threads, 179 s,
+16 GB) gave 16 markers: this corner spacing, a corner spacing on M4
+between ``clknet_0_...g_entry[6].entry_clk`` and ``...g_entry[0]...`` at
+167.401 37.896 um, and 14 on single trunk nets (end of line, metal
+spacing). A check of a 1 x 1 um box around the M4 one gave 0 markers on
+the trunk database, on 5_2_route.odb and on 6_final.odb
+(shape-dev16-e6-*), and the sign-off did not report it. flow/trunk_check.tcl
+(efee0fa) therefore takes a marker only when a check of the box 0.5 um
+around it gives it again. Run on the trunk database (xp-check, 4 threads,
+541 s) it confirmed only the sign-off's corner spacing, routed
+``u_history/u_bank4/tail_clk`` again with an obstruction on the marker's
+box (its M5 stack moved 72 nm east, 0 violations, 0 wires below M6), and
+its second round confirmed none. The probe on its output found 0 markers
+in the box (shape-xp-check).
+
+**Clock-pin slew.** flow/clock_slew_probe.tcl (``make probe``, 2 threads,
+clock-slew-dev16) read 6_final.odb with the sign-off's SS and FF SPEF. Its
+figures equal the sign-off's slow-corner ones (70.4 ps at
+``g_lane[0].u_lane/u_stage1/out_valid$_SDFFE_PP0P_/CLK``):
+
+.. code-block:: text
+
+   net clknet_leaf_110_core_clk_regs: driver clkbuf_leaf_110_core_clk_regs BUFx12_ASAP7_75t_SL, 30 sinks, wire (um) M2 23.9, M3 39.2, M4 19.2; driver slew (ps) A 25.8, Y 30.0
+   net clknet_leaf_129_core_clk_regs: driver clkbuf_leaf_129_core_clk_regs BUFx12_ASAP7_75t_SL, 30 sinks, wire (um) M2 19.4, M3 41.4, M4 23.4; driver slew (ps) A 39.0, Y 34.9
+
+All 21 pins over 60 ps at the typical corner are on clknet_leaf_110 (18
+history bank 4 read-data registers and 3 of lane 0's stage 1); the 30
+slowest pins at the slow corner are on that net and on clknet_leaf_129
+(up to 60.3 ps). The buffer's output reads 30 ps and its far registers up
+to 70 ps, so the leaf net's wire makes the slew, not the buffer or the
+tree above it. The probe's first form printed the same figures for both
+corners: switching the command corner with sta::set_cmd_scene did not
+change them, and that column was taken out.
+
+7a8b554's ECO splits such a leaf net (over 55 ps on the ECO's extraction)
+by the clock-tree stage's two-means rule. On a copy of dev16's database
+before the ECO (eco-split-dev16, 3 to 4 threads) it split three nets:
+
+.. code-block:: text
+
+   [INFO FLW-1352] Split clknet_leaf_110_core_clk_regs (70.4 ps; 26.9 x 26.5 um): 2 of 30 registers onto clknet_leaf_110_core_clk_regs_split.
+   [INFO FLW-1352] Split clknet_leaf_129_core_clk_regs (60.3 ps; 35.7 x 19.7 um): 3 of 30 registers onto clknet_leaf_129_core_clk_regs_split.
+   [INFO FLW-1352] Split clknet_leaf_1_u_front_end\/u_background\/queue_gclk\[1\] (57.7 ps; 24.5 x 33.8 um): 25 of 30 registers onto clknet_leaf_1_u_front_end\/u_background\/queue_gclk\[1\]_split.
+   [INFO FLW-0987] 3 of 752 held trunk nets are routed again by the trunk stage.
+
+The trunk stage routed the three feeding trunk nets in 605 s (0
+violations, 0 wires below M6; 861,751 obstructions stood for the other
+nets' wiring) and the trunk check of their boxes found 0 markers in 62 s.
+The ECO route then ended with 0 violations in its first attempt (267, 2,
+2, 0; 18 min 55 s on 4 threads) at +10.3 ps setup and +3.3 ps hold on the
+ECO's extraction, against dev16's +16.1 and +5.4 without the split. The
+probe on that routed database with the ECO's extraction
+(clock-slew-eco-split) read 49.5 ps at the slowest register clock pin
+(``u_history/u_bank4/read_data[1]``, on clknet_leaf_112_core_clk_regs),
+against 70.4 ps before. That database was not filled, finished or signed
+off, so the typical-corner figure and the clock report on it were not
+read.
+
 What is open
 ------------
 
