@@ -126,8 +126,12 @@ So the three yield-rule counts are zero on a routed, filled database for
 the first time, and the trunk stays where the stage put it through the
 detailed route, the ECO and the final stage. The clock meets its limits;
 against the design targets the skew is within 70 ps (69.7) and the
-insertion delay misses 335 ps by 2.0 ps. The difference between the global
-route's estimate and extraction was not measured on dev16.
+insertion delay misses 335 ps by 2.0 ps. The global-route stage (dev15's,
+5_1_grt.log) ended on its estimate at sinks from 292.3 to 359.3 ps
+(FLW-1048); the clock report on the extracted final database reads 267.3
+and 337.0 ps, so the estimate was 25.0 ps (earliest) and 22.3 ps (latest)
+over extraction, against 16.3 and 16.3 ps on r14 (read after the stop from
+the two logs).
 
 The ECO route of ce8a4db, whose only change is that the test for a wire
 that may be cleared became one procedure, was run again on a copy of
