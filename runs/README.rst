@@ -569,6 +569,16 @@ does not give yet.
      - 0 router violations
      - \-
      - dev16.rst
+   * - r15
+     - 662c271 in a fresh clone to global routing, then 7a8b554 (pulled during the run), 8 threads
+     - final database and own checks (all pass, yield counts 0); no sign-off verdict: the machine and the build were lost during the plain sign-off
+     - +11.3 (ECO's extraction)
+     - \-
+     - +3.2
+     - \-
+     - 0 router violations
+     - 19,177
+     - r15.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
