@@ -203,7 +203,8 @@ built. Each row names the run or test that covers it.
        pin-access windows do not overlap, each group with only its own
        windows open on M2 to M5. Drawing the trunk by script was also tried
        and joined 703 of 787 nets.
-     - probes trunk-groups-r14 and trunk-draw-r14 (runs/trunk-trials.rst)
+     - probes trunk-groups-r14 and trunk-draw-r14 (runs/trunk-trials.rst);
+       clean run r16: 0 trunk wires below M6 on 752 nets (runs/r16.rst)
    * - A trunk routed first is moved again by every later detailed route,
        the ECO's included, because the router treats its wiring as its own.
      - serious
@@ -212,7 +213,9 @@ built. Each row names the run or test that covers it.
        and LVS read as before. A trunk net that the ECO changes loses that
        wiring and must be routed again by the trunk rule before the rest.
      - probe trunk-hold-r14 (full route and an ECO, shapes compared, SPEF
-       compared, sign-off LVS)
+       compared, sign-off LVS); r16: wiring of all 752 trunk nets unchanged
+       by the detailed route, 3 changed by the ECO routed again by the trunk
+       rule, sign-off LVS pass (runs/r16.rst)
    * - A drawn trunk placed on the technology LEF's track offsets misses the
        block's track grid by 9 to 16 nm.
      - minor
@@ -226,7 +229,7 @@ built. Each row names the run or test that covers it.
        patience is 8, and a release runs with nothing else on the machine.
        Flip-flop names through synthesis stay as they are unless a repeat
        fails the same way.
-     - rtl-repeat-r14; the next release run
+     - rtl-repeat-r14; r16's sign-off and its release run (runs/r16.rst)
    * - The worst setup path (staging read pointer to spectrum_tx's beat
        register) ran through four buffers in series on one select bit, and
        the clock refinement brought its capture clock 3.3 ps forward of its
@@ -237,7 +240,8 @@ built. Each row names the run or test that covers it.
        out of the flow's list, because on r14's tree it cost 16 ps of
        insertion delay.
      - signoff-bench-copies (bench, coverage, mutants), trial
-       clock-guard-r14, run dev15
+       clock-guard-r14, run dev15; on r16 the worst setup path is a twiddle
+       path of lane 0 at +11.3 ps (runs/r16.rst)
    * - The routed result of one commit differs between machines (5.9 ps of
        setup slack and 14 trunk wires between r14 and a rebuild of
        5a4f26f), so a margin measured on one run does not hold on another.
@@ -246,7 +250,8 @@ built. Each row names the run or test that covers it.
        Floorplan). The ECO repairs setup on its own extraction up to a
        12 ps margin, where it stopped at zero before.
      - the ECO on dev15's routed database (eco-test-dev15-1: +13.1 ps on
-       the ECO's extraction, not the sign-off's); the next clean run
+       the ECO's extraction, not the sign-off's); clean run r16: +11.3 ps at
+       sign-off, 0.7 ps under the aim (runs/r16.rst)
    * - The ECO's detailed route on a routed database stopped on a pin
        without an access point (DRT-1231 on a spectrum FIFO register's SI
        pin, 28 um from the nearest changed cell, dev15), and after the
@@ -269,13 +274,25 @@ built. Each row names the run or test that covers it.
        the router does not check corner spacing (trunk-speed probes);
        whether that hold applied at this place was not read.
      - serious
-     - None yet. Candidates: hold every trunk net within reach of the
-       group's wiring as FIXED wiring, or route the violating pair again
-       with both held as wiring, as an ECO step on the routed database.
-     - dev16 (runs/dev16.rst); open in signoff/pending
+     - A trunk rule check between the trunk stage and the detailed route
+       (flow/trunk_check.tcl): the router's rule check over the trunk
+       wiring, each marker on a trunk net checked again in a box 0.5 um
+       around it, and the net with fewer pins of each confirmed marker
+       routed again by the trunk stage's rule with an obstruction on the
+       marker; the ECO's trunk route is checked the same way on its nets'
+       boxes. The router misses this break even against FIXED wiring that
+       it sees (xp-tail).
+     - xp-check on dev16's trunk database; r15 (the same marker confirmed
+       and removed, runs/r15.rst); r16 (confirmed and removed again;
+       sign-off routing 0 rule violations, runs/r16.rst)
    * - dev16's register clock pins reach 67.9 ps of slew at the typical
        corner (21 pins over the 60 ps limit; r14: 45.8 ps worst).
      - serious
-     - None yet; the cause (the leaf net's routing beside the held trunk, or
-       dev15's different tree) was not traced.
-     - dev16 (runs/dev16.rst); open in signoff/pending
+     - The pins over 60 ps lie on two leaf nets whose wire makes the slew,
+       not the buffer (clock-slew-dev16). The ECO splits a buffer-driven
+       leaf net whose slowest register clock pin reads over 55 ps on its
+       extraction: a copy of the driver on the same input net takes the
+       farther of two register groups (flow/eco.tcl).
+     - eco-split-dev16 (49.5 ps at the slowest pin against 70.4); r15 (three
+       leaf nets split, runs/r15.rst); r16 (sign-off clock-pin slew 45.8 ps, 0 of
+       20,817 pins over, runs/r16.rst)

@@ -4,14 +4,14 @@ Integration notes
 ``mse`` is one flat hardened block, 292.410 x 171.990 um (die), with its seven
 SRAMs inside. These notes are for the SoC floorplan and timing owners.
 
-Every figure in these notes is of run r12, the release run of commit
-0bf0af2 by ``make signoff`` from an empty build folder (run record "r12:
-release run"), unless a row names another source. Its final database is
-identical to those of r11 and r10, the earlier signed-off layouts. Figures
-marked "script" come from ``make integration-figures FLOW_RUN=r12``
+Every figure in these notes is of run r16, the run of release 1.1: commit
+b4fc87f by ``make signoff`` from an empty build folder in a fresh clone
+(runs/r16.rst), unless a row names another source. Figures marked "script"
+come from ``make integration-figures FLOW_RUN=r16``
 (scripts/integration_figures.tcl), which reads the run's final database, SPEF
 and SDC, times one corner per OpenROAD session and writes
-build/integration-r12/integration_figures_r12.txt.
+build/integration-r16/integration_figures_r16.txt. Release 1.0's notes
+(run r12) are in the history of this file at commit 0bf0af2.
 It takes about four minutes on two threads.
 
 Views
@@ -154,7 +154,7 @@ path. The arrivals below count from the block's clock pin, with the driver
 model on the clock port included. The earliest is the early (hold) arrival and the latest
 the late (setup) arrival, both with the 5% derates.
 
-.. list-table:: Clock arrival at the port registers (r12, script)
+.. list-table:: Clock arrival at the port registers (r16, script)
    :header-rows: 1
 
    * - clock
@@ -166,31 +166,31 @@ the late (setup) arrival, both with the 5% derates.
    * - core_clk
      - 252
      - slow
-     - 271.2 ps
-     - 328.7 ps
-     - 328.5 ps
+     - 275.6 ps
+     - 350.1 ps
+     - 330.7 ps
    * - core_clk
      - 252
      - fast
-     - 175.6 ps
-     - 213.7 ps
-     - 213.6 ps
+     - 179.0 ps
+     - 229.6 ps
+     - 215.2 ps
    * - fabric_clk
      - 158
      - slow
-     - 189.5 ps
-     - 229.4 ps
-     - 231.7 ps
+     - 187.1 ps
+     - 227.4 ps
+     - 227.4 ps
    * - fabric_clk
      - 158
      - fast
-     - 126.5 ps
-     - 154.6 ps
-     - 154.2 ps
+     - 125.4 ps
+     - 154.8 ps
+     - 154.8 ps
 
 Sign-off reports the mean clock arrival at the port registers in its own
-terms (r12): core_clk 319 ps slow, 247 ps typical and 209 ps fast, fabric_clk
-214 ps, 169 ps and 144 ps. Port-register skew is 29.3 ps at the slow corner
+terms (r16): core_clk 309 ps slow, 239 ps typical and 202 ps fast, fabric_clk
+214 ps, 169 ps and 144 ps. Port-register skew is 21.3 ps at the slow corner
 against 45.5 ps allowed (sign-off).
 
 The 172 clock gates are ICGx1_ASAP7_75t_R in the RTL. The flow gives them the
@@ -208,7 +208,7 @@ constrained or not. The SoC's 320 ps before the block, the arc and its
 360 ps after the block must fit one 909 ps core cycle. The arc below is taken
 from pin to pin, so the driver into s_csi_tlast belongs to the 320 ps.
 
-.. list-table:: s_csi arc to s_csi_tready (r12, script)
+.. list-table:: s_csi arc to s_csi_tready (r16, script)
    :header-rows: 1
 
    * - from
@@ -220,37 +220,37 @@ from pin to pin, so the driver into s_csi_tlast belongs to the 320 ps.
      - hold slack
    * - s_csi_tlast
      - slow
-     - 177.3 ps
-     - 144.9 ps
-     - 51.7 ps
-     - 24.8 ps
-     - 136.9 ps
+     - 179.0 ps
+     - 144.6 ps
+     - 50.0 ps
+     - 23.0 ps
+     - 136.6 ps
    * - s_csi_tuser
      - slow
-     - 178.0 ps
-     - 137.5 ps
-     - 51.0 ps
-     - 24.1 ps
-     - 129.5 ps
+     - 185.3 ps
+     - 139.0 ps
+     - 43.7 ps
+     - 16.7 ps
+     - 131.0 ps
    * - s_csi_tlast
      - fast
-     - 95.3 ps
-     - 78.7 ps
-     - 133.7 ps
-     - 106.7 ps
-     - 70.7 ps
+     - 96.7 ps
+     - 79.5 ps
+     - 132.3 ps
+     - 105.3 ps
+     - 71.5 ps
    * - s_csi_tuser
      - fast
-     - 96.8 ps
-     - 75.0 ps
-     - 132.2 ps
-     - 105.2 ps
-     - 67.1 ps
+     - 103.1 ps
+     - 79.1 ps
+     - 125.9 ps
+     - 98.9 ps
+     - 71.1 ps
 
 The margin is 909 ps less 320 ps, the late arc and 360 ps. The setup slack is
 smaller because the timer also takes off the 27 ps setup uncertainty and
 applies the derates. At the slow corner the top can therefore exceed its
-320 ps and 360 ps by at most 24 ps together before the arc fails setup.
+320 ps and 360 ps by at most 16 ps together before the arc fails setup.
 
 Resets
 ------
@@ -285,7 +285,7 @@ stacks reach the M1 and M2 cell rails and the SRAMs' M4 pins. Below M8 there
 are no supply straps, only the rails and the stacks. Positions are strap
 centres from the die origin.
 
-.. list-table:: Supply straps (r12, script)
+.. list-table:: Supply straps (r16, script)
    :header-rows: 1
 
    * - net
@@ -335,11 +335,13 @@ Every M9 strap is a pin of its net: 47 VDD pin shapes (28 of 1.600 x
 169.879 um and 19 of 1.600 x 169.848 um) and 47 VSS pin shapes of 1.600 x
 169.879 um.
 
-Sign-off's static IR drop is 0.79% (5.56 mV) per rail, with the supplies ideal
+Sign-off's static IR drop is 1.00% (6.99 mV) on VSS and 0.83% (5.78 mV) on
+VDD, with the supplies ideal
 at every M9 pin shape and the SRAMs at 4 mW per history bank and 2.5 mW for
 the background SRAM. The requirement allows 2.5% per rail in all, and the
 drops of the block and of the SoC grid above it add. The SoC grid must
-therefore keep its own drop to the block's M9 pins within 1.71% per rail.
+therefore keep its own drop to the block's M9 pins within 1.50% on VSS and
+1.67% on VDD.
 
 Routing over the block
 ----------------------
@@ -358,7 +360,7 @@ OpenROAD's global router merges all obstructions of a block on one layer into
 one box, so an OpenROAD top must enter the M6 and M7 obstructions as top-level
 blockages for global routing, as the view check does.
 
-.. list-table:: Reserved tracks (r12, script)
+.. list-table:: Reserved tracks (r16, script)
    :header-rows: 1
 
    * - layer
@@ -377,7 +379,7 @@ blockages for global routing, as the view check does.
 Yield rule counts
 -----------------
 
-.. list-table:: Own yield-rule check on r12's routed database
+.. list-table:: Own yield-rule check on r16's routed database
    :header-rows: 1
 
    * - rule
@@ -385,14 +387,14 @@ Yield rule counts
    * - shapes on reserved M6 and M7 tracks
      - 0
    * - unpadded cells with five or more signal pins
-     - 0 of 34,515
+     - 0 of 34,559
    * - clock trunk wiring below M6 outside pin access
-     - 2,408 wires, 1,089.1 um (target 0, open)
+     - 0 wires on 752 trunk nets
 
 Pin access is the via stack from a pin up to M6 and its landings, which the
 specification bounds by the pin's box grown by 0.323 um in x and 0.417 um in
-y. Of the trunk wires outside it, 674 are M5 steps between M6 tracks, 1,466
-landing jogs of pin via stacks and 268 runs on M2 to M5.
+y. The route stage routes the 752 trunk nets first and holds them, so above
+pin access the trunk runs on M6 and M7 only (plan, Floorplan).
 
 Test
 ----
@@ -403,7 +405,7 @@ each scan_in through buffers, inverters and SI pins to its scan_out. Chains 0
 to 14 return their pattern inverted, because SDFH has only QN, and chain 15
 returns it as shifted in.
 
-.. list-table:: Scan chains (r12, script)
+.. list-table:: Scan chains (r16, script)
    :header-rows: 1
 
    * - chains
@@ -411,32 +413,28 @@ returns it as shifted in.
      - registers each
    * - 0 to 13
      - core_clk
-     - 1,351
+     - 1,355
    * - 14
      - core_clk
-     - 1,345
+     - 1,353
    * - 15
      - fabric_clk
      - 494
 
-The 16 chains hold 20,753 scan registers.
+The 16 chains hold 20,817 scan registers.
 
 Open items at hand-off
 ----------------------
 
-- core_clk insertion delay is 348.7 ps at the slow corner against 350 ps
-  (own clock report), 1.3 ps to spare. Skew is 71.4 ps against 80 ps. The
-  specification's design targets of 335 ps and 70 ps are not met yet.
-- The clock trunk wiring count above is not zero.
-- The sign-off's RTL match failed once, in the first release run, and passed
-  in the plain run and a second release run of the same files (release
-  note, Open items).
-- The s_csi arc leaves 51 ps of the core cycle at the slow corner, and the
-  timer's setup slack on it is 24.1 ps.
+- core_clk insertion delay is 336.8 ps at the slow corner against 350 ps
+  (own clock report), 13.2 ps to spare, and skew 70.5 ps against 80 ps.
+  The specification's design targets of 335 ps and 70 ps are missed by
+  1.8 ps and 0.5 ps.
+- The s_csi arc leaves 43.7 ps of the core cycle at the slow corner, and
+  the timer's setup slack on it is 16.7 ps (s_csi_tuser).
 - The timing models follow the block's port timing within the view check's
-  10 ps at 10 fF and 40 fF on both corners. The largest difference is on the
-  hold of s_csi_tready, where the min model is up to 7.4 ps optimistic at the
-  slow corner (view check of r12).
-- The SoC grid's share of the IR-drop limit (1.71% per rail) has not been
+  10 ps at 10 fF and 40 fF on both corners; the largest difference is 8.6 ps,
+  on scan_out at 40 fF at both corners (view check of r16).
+- The SoC grid's share of the IR-drop limit (1.50% on VSS) has not been
   checked at the top.
 - The views have not been read into an SoC-level run.

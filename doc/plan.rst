@@ -488,7 +488,15 @@ the ECO's detailed route. On development run dev16 the trunk stayed as the
 stage drew it through the detailed route, the ECO and the final stage, with
 no trunk wire below M6 outside pin access on the final database, and the
 sign-off found one M5 corner spacing between two trunk nets
-(runs/dev16.rst).
+(runs/dev16.rst), which the router does not see even against FIXED wiring.
+A trunk rule check therefore follows the stage (flow/trunk_check.tcl): the
+router's rule check over the trunk wiring, each marker on a trunk net
+checked again in a box around it, and the net with fewer pins of each
+confirmed marker routed again by the stage's rule with an obstruction on
+the marker; the ECO's trunk route is checked on its nets' boxes the same
+way. On the clean run r16 the check confirmed that same corner spacing and
+removed it, and the final database has no trunk wire below M6 outside pin
+access, with the sign-off passing (runs/r16.rst).
 
 The clock trees are built from the west-edge roots with SLVT BUFx12 buffers and
 leaf clusters of up to 30 registers within 60 um. The SRAM clock pins are taken
@@ -529,13 +537,25 @@ with ``make clock-trial``, runs/clock-trials.rst):
   target.
 
 Each change stays only where the arrivals read again after an incremental
-global route show its gain. Extraction reads the routed tree about 16 ps
-below the global route's estimate at both ends (16.3 ps at the earliest sinks
-and 16.9 ps at the latest on r14), so the stage holds the spread to the
-skew target itself and the latest sink to about 347 ps. On r14 the stage
-read 279.4 to 346.4 ps, and the routed tree reads 329.5 ps of insertion
-delay and 66.4 ps of skew, so both design targets are met, by 5.5 ps and
-3.6 ps (runs/r14.rst).
+global route show its gain. On r14, whose trunk the detailed router
+routed like any other net, extraction read the routed tree 16.3 ps below
+the global route's estimate at the earliest sinks and 16.9 ps at the
+latest, and the tree met both design targets (329.5 ps and 66.4 ps). With
+the trunk routed first and held on M6 and M7, extraction reads it further
+below the estimate: 26.0 ps at the earliest sinks and 22.5 ps at the latest
+on r15 and r16, whose stage ended at 292.3 to 359.3 ps on the estimate
+(the RTL with the read pointer's copies). r16's routed tree reads 336.8 ps
+of insertion delay and 70.5 ps of skew (clock report), so the limits are
+met with 13.2 ps and 9.5 ps to spare, and the design targets are missed by
+1.8 ps and 0.5 ps. The latest sink is ``u_staging/g_entry[5].data[7]`` of
+lane 0, behind the entry's clock gate (262.0 ps) and three BUFx12 levels
+of its gated tree (scripts/clock_path.tcl, analysis-r16). To meet 335 ps
+the stage would have to end at about 357 ps on the estimate (335 ps plus
+the 22.5 ps offset), and since the earliest sinks fall 3.5 ps further than
+the latest, extraction widens the spread by that much; the stage does not
+yet aim at these offsets. The margin of 15 ps between the insertion
+target and the limit is still the measure for one change of the tree; the
+limit is met with 13.2 ps to spare.
 
 Routed figures of one commit are not repeated exactly on another machine.
 A clean rebuild of 5a4f26f (the flow of r14) on another machine of 15
@@ -545,7 +565,11 @@ routing its setup slack differed from r14's by 5.9 ps (+3.4 against
 therefore aim the worst setup slack at about twice that difference, 12 ps
 or more. The ECO repairs setup on its own extraction up to a 12 ps margin
 (flow/eco.tcl); before, it repaired only to zero. The global-route stage's
-repair still aims at zero on the estimate.
+repair still aims at zero on the estimate. On r16 the ECO's repair ended at
++13.3 ps on its estimate and the routed result read +11.3 ps at sign-off,
+0.7 ps under the aim and 5.4 ps over the rebuild difference. r15 and r16,
+two clean builds of the same scripts in two clones on the same kind of
+machine, gave the same figures at every stage.
 
 Test
 ----

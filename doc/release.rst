@@ -1,3 +1,87 @@
+Release 1.1
+===========
+
+Release 1.1 of ``mse`` is the layout of run r16, a clean run by
+``make signoff`` in a fresh clone of commit b4fc87f with an empty build
+folder, run once with nothing changed in the clone (runs/r16.rst). The
+commits after b4fc87f carry r16's records, the documents and these notes,
+and change no file that a flow stage, an own check or the sign-off reads.
+The sign-off passed and the three yield-rule counts are zero, so the design
+is signed off.
+
+Changes since 1.0: the staging read pointer is registered in eight copies
+(RTL); the route stage routes the clock trunk first, in groups whose
+pin-access windows do not touch, holds it with wire type FIXED, checks its
+rules and routes a broken pair again (flow/trunk_stage.tcl,
+flow/trunk_check.tcl); the ECO splits slow clock leaf nets, repairs setup to
+a 12 ps margin, routes the trunk nets that it changes by the trunk rule and
+runs each detailed-route attempt in a process of its own; the sign-off's
+patience is 8.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``make signoff FLOW_RUN=r16`` (sign-off of r16, 8 jobs, in the
+       clone, which has no lock to compare)
+     - SIGNOFF PASS, 28 checks passed, none open; lock not applicable
+   * - own checks in ``make signoff`` (``make -k checks``)
+     - all four pass: yield rules (all counts zero), scan shift (16 chains), four-state reset, clock report (336.8 ps, 70.5 ps)
+   * - ``signoff run signoff/mse.toml -j 8 -D run=r16 --release``, first and
+       only run, nothing else running, from the project's checkout (with
+       its lock)
+     - SIGNOFF PASS, 29 checks passed (release bars; lock passed), 1,422 s
+   * - ``make views FLOW_RUN=r16`` with the view check
+     - every view written; its status step stopped for the release report, which did not exist yet; ``make views-check FLOW_RUN=r16`` then passed all steps (0 of 34 port rows off at each corner, largest difference 8.6 ps), and status.txt was written after the release run (runs/r16.rst)
+   * - ``make views-bad FLOW_RUN=r16``
+     - all 4 damaged views caught
+
+Yield rules
+-----------
+
+Counted on r16's final database by the yield-rules script inside
+``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - count
+   * - shapes on reserved M6 and M7 tracks
+     - 0
+   * - unpadded cells with five or more signal pins
+     - 0 of 34,559
+   * - clock trunk wiring below M6 outside pin access
+     - 0 wires on 752 trunk nets
+
+Views
+-----
+
+``make views FLOW_RUN=r16`` writes the hand-off views to build/r16/views, as
+for release 1.0: mse.gds, mse.lef, mse.v, mse.spef, mse.sdc, the max and min
+timing models mse_slow.lib, mse_slow_min.lib, mse_fast.lib and
+mse_fast_min.lib, the hand-off SDCs mse_handoff_slow.sdc and
+mse_handoff_fast.sdc, and status.txt. status.txt gives SIGNOFF PASS from the release run's report, checked against this database and GDS, and the three yield-rule counts at zero. The integration notes give r16's figures (``make integration-figures FLOW_RUN=r16``).
+
+Open items
+----------
+
+- core_clk insertion delay 336.8 ps and skew 70.5 ps meet the limits of
+  350 ps and 80 ps; the design targets of 335 ps and 70 ps are missed by
+  1.8 ps and 0.5 ps.
+- Setup slack +11.3 ps, 0.7 ps under the 12 ps aim; hold +3.2 ps at the
+  fast corner.
+- The DRC deck ran on 108 of the die's 540 windows.
+- Two mutant survivors delay a pass start or some reads by amounts that the
+  specification does not bound (runs/mutants.rst).
+- The timing models are fitted at the hand-off SDC's input drivers, and their
+  constraint arcs do not follow a slower input slew.
+- The views have not been read into an SoC-level run.
+
 Release 1.0
 ===========
 

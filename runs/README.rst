@@ -579,6 +579,36 @@ does not give yet.
      - 0 router violations
      - 19,177
      - r15.rst
+   * - r16
+     - b4fc87f, ``make signoff`` in a fresh clone with an empty build folder, nothing changed, 8 threads
+     - sign-off (SIGNOFF PASS, 28 passed, lock N/A in the clone), own checks (all pass, yield counts 0)
+     - +11.3
+     - 0
+     - +3.2
+     - \-
+     - 0
+     - 19,013
+     - r16.rst
+   * - r16 release
+     - c439667 (b4fc87f's flow and checks), ``signoff run signoff/mse.toml -j 8 -D run=r16 --release``, nothing else running
+     - release sign-off of r16: SIGNOFF PASS, 29 passed (lock passed), 1,422 s, first run; views (check passes), views-bad (4 of 4 caught), integration figures
+     - +11.3
+     - 0
+     - +3.2
+     - \-
+     - 0
+     - 19,013
+     - r16.rst
+   * - analysis-r16
+     - b4fc87f's scripts/reference_pick.tcl and clock_path.tcl on r16's final database and SPEF, 2 threads
+     - reference pick: largest difference +0.010 ps slow, +1.287 ps fast (fabric_clk), over the ECO's 1 ps input margin; latest sink 336.8 ps behind lane 0's staging entry 5 gate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r16.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
@@ -590,6 +620,6 @@ does not give yet.
      - \-
      - ci.rst
 
-Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11, r12, r13, r14 and dev16 are the sign-off's (extracted, 5% OCV); the others are the flow's.
+Slacks of r4, r6eco, r7, r8, r8eco, r9, r10, r11, r12, r13, r14, dev16 and r16 are the sign-off's (extracted, 5% OCV); the others are the flow's.
 Bench and mutant runs are recorded in mutants.rst, and the figures of r10's
 whole sign-off with ``--record`` (equal to r12's) in signoff.csv.

@@ -8,9 +8,9 @@ product of each antenna with a reference antenna, sums tones into 64 groups
 keeps a 36-packet history in six SRAMs and sends a 32-bin Doppler spectrum of
 every stream once per hop on a second AXI4-Stream in the fabric clock domain.
 
-![units of the routed block](runs/r14/units.png)
+![units of the routed block](runs/r16/units.png)
 
-The routed block of run r14, cells coloured by unit, with the seven SRAMs
+The routed block of run r16, cells coloured by unit, with the seven SRAMs
 outlined: the six history banks in three facing pairs along the north edge,
 the background SRAM on the west side, the conj lanes and CSI input in the
 south-west by the s_csi pin strip, the two Doppler lanes in the middle and
@@ -19,134 +19,103 @@ m_spec pin strip. Clocks, resets and scan enter on the west edge.
 
 ## Status
 
-Run r14 (commit 79898f4) is a `make signoff` from an empty build folder in
-a fresh clone, run once with nothing changed in the clone (runs/r14.rst).
-The whole sign-off ended in SIGNOFF PASS (29 checks passed, none open), and
-the clock tree now meets the design targets of 335 ps and 70 ps as well as
-the limits. One own check misses: clock trunk wiring below M6 (yield
-rules), which stands in signoff/pending with its figure and cause after
-three attempts (runs/trunk-trials.rst). The design is therefore **not
-signed off**. The RTL and the outline are frozen at commit 10d7708: core
-288.738 x 169.830 um, die 292.410 x 171.990 um (die_area_um2 50,291.6).
+Run r16 (commit b4fc87f) is a `make signoff` from an empty build folder in
+a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
+Its sign-off ended in SIGNOFF PASS (28 checks passed, none open; the lock
+is compared in the release run), every own check passed, and the three
+yield-rule counts are zero: 0 shapes on reserved M6 and M7 tracks, 0
+unpadded cells, and 0 clock trunk wires below M6 outside pin access on 752
+trunk nets. The release run of the sign-off
+(`signoff run signoff/mse.toml -D run=r16 --release`, from this checkout
+at c439667, whose flow and checks are b4fc87f's, with its lock, nothing
+else running) passed on its first try: SIGNOFF PASS, 29 checks passed. The
+design is therefore **signed off**, as release 1.1 (doc/release.rst), whose
+views pass their check. The outline is frozen at commit 10d7708, and the RTL is that of 10d7708 with the staging read pointer registered in
+copies (a0c3107): core 288.738 x 169.830 um, die 292.410 x 171.990 um
+(die_area_um2 50,291.6).
 
-Since r14 the RTL registers the staging read pointer in copies (the cause
-of r14's worst setup path), and the route stage routes the clock trunk
-first: flow/trunk_stage.tcl routes the trunk nets alone in groups whose
-pin-access windows do not touch, holds them with wire type FIXED through the
-detailed route and the ECO, and the ECO repairs setup to a 12 ps margin and
-runs each detailed-route attempt in a process of its own (doc/plan.rst,
-Floorplan). No clean run of the current commit has been made yet, so every
-figure in the table below is r14's.
+Two design targets are missed by small amounts, and one aim: the clock
+report reads 336.8 ps of insertion delay against the 335 ps design target
+(limit 350 ps) and 70.5 ps of skew against the 70 ps design target (limit
+80 ps), and the setup slack is +11.3 ps against the 12 ps that the plan
+aims at (it covers the 5.9 ps by which a rebuild of 5a4f26f on another
+machine differed from r14: +3.4 against +9.3 ps).
 
-Development run dev16 (the new RTL up to global routing from dev15, then
-the route stage of 285023b, in the working checkout on 8 to 13 threads,
-runs/dev16.rst) is the first run whose yield-rule counts are all zero: 0
-trunk wires below M6 on 752 trunk nets of the final database, every own
-check passing, and a clock of 337.0 ps insertion delay and 69.7 ps skew
-(limits met; the 335 ps design target missed by 2.0 ps). Its sign-off
-passed 27 checks with setup at +16.1 ps and hold at +5.3 ps, and failed
-two: one M5 corner-spacing violation between two trunk nets of history
-bank 4's tail clock, which the router's own check did not find, and a
-clock-pin slew of
-67.9 ps against 60 ps at 21 register clock pins (worst on one leaf net of
-30 registers). So dev16 is **not signed off** either. The earlier
-development run dev15 (runs/dev15.rst) showed that the ECO's stop on a pin
-without access (DRT-1231) clears when the route runs again in a new
-process.
+The route stage routes the clock trunk first: flow/trunk_stage.tcl routes
+the trunk nets alone in groups whose pin-access windows do not touch and
+holds them with wire type FIXED through the detailed route and the ECO; a
+trunk rule check (flow/trunk_check.tcl) removes the corner spacings that
+the router misses between trunk nets; the ECO splits slow clock leaf nets,
+repairs setup to a 12 ps margin and runs each detailed-route attempt in a
+process of its own (doc/plan.rst, Floorplan). The trunk stage took 2 h 16
+min of r16's 5 h 35 min.
 
-Release 1.0 (commit 0bf0af2, doc/release.rst) is still the hand-off. Its
-layout is that of run r12, whose views, integration notes and `--release`
-run are recorded there. The views of r14 are made and pass the view check,
-but no `--release` run or release notes have been made from it.
-
-Closed: every sign-off check on r14; scan shift, four-state reset and the
-clock report, with 329.5 ps of insertion delay and 66.4 ps of skew; the
-rebuild from committed files in one pass; hand-off views of release 1.0
-whose timing models follow the block within 10 ps; three of the five
-surviving mutants, proved equivalent; on dev16, trunk wiring below M6 at
-zero and setup at +16.1 ps. Open: a clean run and a release of the current
-commit, dev16's two sign-off misses (trunk corner spacing, clock-pin slew)
-and its 2.0 ps over the insertion-delay target, the trunk stage's run time,
-an RTL match that failed once at release 1.0, two survivors that the
-specification cannot fail, DRC on all windows and the CI time (see Open
-items).
+Closed: every sign-off check and every own check on r16; the yield-rule
+counts; scan shift, four-state reset and the clock report's limits; the
+rebuild from committed files in one pass; three of the five surviving
+mutants, proved equivalent. Open: the two clock design targets (1.8 and
+0.5 ps over) and the setup aim (0.7 ps under), two survivors that the
+specification cannot fail, DRC on all windows, the trunk stage's run time
+and the CI time (see Open items).
 
 ## Targets and results
 
-All figures are from run r14 (commit 79898f4): sign-off figures from
-`signoff run signoff/mse.toml -D run=r14` in `make signoff`, own checks from
-`make -k checks FLOW_RUN=r14` inside the same `make signoff`, except where a
+All figures are from run r16 (commit b4fc87f): sign-off figures from
+`signoff run signoff/mse.toml -D run=r16` in `make signoff`, own checks from
+`make -k checks FLOW_RUN=r16` inside the same `make signoff`, except where a
 row says otherwise.
 
-| target | limit | measured on r14 | source |
+| target | limit | measured on r16 | source |
 |---|---|---|---|
-| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +9.3 ps | sign-off |
+| core clock, setup | 909 ps at the slow corner, 5% OCV | met, +11.3 ps | sign-off |
 | fabric clock, setup | 1,333 ps | met | sign-off |
-| hold, both modes | 0 at every corner | met, +5.4 ps at the fast corner | sign-off |
-| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 28.2 ps | sign-off |
+| hold, both modes | 0 at every corner | met, +3.2 ps at the fast corner | sign-off |
+| port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 21.3 ps | sign-off |
 | clock-pin slew | 60 ps at the typical corner | met, 45.8 ps worst | sign-off |
 | hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | sign-off bench |
 | latency (bench_latency_cycles) | at most 60 cycles | 57 | sign-off bench |
 | input stall (bench_input_stall_cycles) | 0 | 0 | sign-off bench |
 | outline (die_area_um2) | 50,291 to 50,292 um2, 1.7:1, long side south | 50,291.6 um2 | sign-off goals |
-| SLVT share | at most 35% of cells | 25.5% | clock report |
-| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner (design targets 70 ps, 335 ps) | limits and design targets met, 66.4 ps and 329.5 ps | clock report |
-| IR drop | 2.5% per rail | 0.85% (5.9 mV) | sign-off |
+| SLVT share | at most 35% of cells | 23.7% (30,748 of 129,772) | clock report |
+| core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner (design targets 70 ps, 335 ps) | limits met, 70.5 ps and 336.8 ps; design targets missed by 0.5 ps and 1.8 ps | clock report |
+| IR drop | 2.5% per rail | 1.00% (6.99 mV, VSS) | sign-off |
 | DRC, LVS, routing | clean | clean (DRC deck on 108 of 540 windows) | sign-off |
 | slew and capacitance | Liberty's limits | met | sign-off |
-| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0, trunk wiring below M6 2,387 wires (1,081.5 um, miss) | yield rules |
-| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,753 scan registers | scan shift |
+| yield rules | zero counts | reserved-track shapes 0, unpadded cells 0 of 34,559, trunk wiring below M6 0 on 752 trunk nets | yield rules |
+| scan shift through all 16 chains | every chain returns its pattern | all 16, 20,817 scan registers | scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | four-state run of the RTL |
-| equivalence, RTL match, crossings | proved | passed (in the RTL match, 100 of 63,974 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
+| equivalence, RTL match, crossings | proved | passed (in the RTL match, 101 of 64,166 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
 | coverage | 90% of lines and branches | 99.8% and 99.8% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | sign-off |
-| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 127,242 placed, 119,206 at synthesis | sign-off |
-| power on the workload | none set | 88.8 mW | sign-off |
+| instances | about 119,000 synthesized cells at LANES = 2 (plan) | 129,835 placed, 119,741 at synthesis | sign-off |
+| power on the workload | none set | 89.1 mW | sign-off |
 
 ## Open items
 
-- The sign-off's RTL match gave two results on the same files at release
-  1.0. The first `signoff run --release` on r12, with 6 jobs beside the own checks and the
-  views, failed it (3,521 registers' next states and 60 SRAM inputs not
-  proved, 3,512 registers unmatched, among them the `issued` counters and the
-  hop scheduler's state, whose names synthesis changed). The plain sign-off
-  and a second `--release` run on 8 jobs with less beside it passed it, with
-  100 of 63,974 compare points on random runs. The two runs read the same
-  files, and a repeat of the RTL match on r14 under load passed
-  (rtl-repeat-r14, 51f5e23), so the cause is still not known. The sign-off's
-  patience is now 8 (runs/r12.rst).
-- Yield rule: clock trunk nets used M2 to M5 beyond pin access, 2,387
-  wires (1,081.5 um) on r14, the last signed run, because the detailed
-  router does not hold a net to its M6-M7 global route. The route stage now
-  routes the trunk first by groups of non-touching windows and holds it
-  FIXED (flow/trunk_stage.tcl); on dev16 (285023b) the yield-rules script counts 0
-  trunk wires below M6 on the final database, but dev16 is a development
-  run and its sign-off failed, so signoff/pending keeps the item open until
-  a clean run passes. The stage's group processes took about 1 h 40 min on
-  dev16 (8 to 13 threads), so a clean run now takes about five hours.
-- dev16's sign-off misses (285023b's route stage): one M5 corner spacing between
-  `clknet_0_u_history/u_bank4/tail_clk` and `u_history/u_bank4/tail_clk`
-  (routed in the stage's groups 0 and 8; the router counted 0 violations
-  throughout), and clock-pin slew of 67.9 ps at
-  21 of 20,817 register clock pins at the typical corner (limit 60 ps; worst
-  on `clknet_leaf_110_core_clk_regs`, 30 registers). Neither cause was traced
-  further in this change (runs/dev16.rst).
-- Setup slack at the slow corner is +9.3 ps on r14 (+14.2 ps on r12,
-  0bf0af2). One path sets it, lane 0's staging read pointer to spectrum_tx's
-  beat register, whose capture clock the refinement brought 3.3 ps further
-  forward than its launch clock, behind four buffers in series on one select
-  bit (runs/r14.rst). The RTL now registers the read pointer in eight copies,
-  one per 16 bits of the beat (bench, coverage and mutants pass), and the
-  ECO repairs setup to a 12 ps margin; dev16's sign-off (285023b) read +16.1 ps, not
-  yet on a clean run. A clean rebuild of 5a4f26f
-  (the same flow) on another machine read +3.4 ps on the same path, with
-  every figure up to global routing equal to r14's, so the routed result
-  does not repeat across machines and the margin does not cover the
-  difference.
-- The views of r14 pass the view check (runs/r14.rst), but no integration
-  figures, `--release` run or release notes have been made from r14, so the
-  hand-off stays release 1.0 (r12).
-- The DRC deck ran on 108 of the die's 540 windows on r14; the others were
+- Clock design targets: r16's clock report reads 336.8 ps of insertion
+  delay (design target 335 ps) and 70.5 ps of skew (design target 70 ps);
+  the limits of 350 and 80 ps are met. With the trunk routed on M6 and M7,
+  extraction reads the routed tree 26.0 ps (earliest sinks) and 22.5 ps
+  (latest) below the global route's estimate, against 16.3 and 16.9 ps on
+  r14, and the global-route stage ended at 359.3 ps on its estimate
+  (doc/plan.rst, Floorplan and clocking).
+- Setup slack is +11.3 ps on r16, 0.7 ps under the 12 ps aim (twice the
+  5.9 ps by which a clean rebuild of 5a4f26f on another machine read +3.4
+  ps against r14's +9.3 ps). The ECO's repair ended at +13.3 ps on its own
+  estimate and the routed, extracted result read 2.0 ps less; that loss was
+  not traced (runs/r16.rst).
+- Hold slack is +3.2 ps at the fast corner on r16 (a scan-input path in the
+  background unit). The ECO times inputs against a reference register
+  picked with both corners loaded; on r16 that pick's early arrival differs
+  from the one-corner pick by up to 1.29 ps (fabric_clk, fast corner),
+  over the ECO's 1 ps input hold margin (scripts/reference_pick.tcl,
+  analysis-r16). The sign-off's worst hold, inputs included, is +3.2 ps.
+- The trunk stage's group processes ran 8,179 s on r16's 8 threads, and the
+  whole `make signoff` 20,095 s (5 h 35 min).
+- The RTL match rests 101 of 64,166 compare points on random runs, not on a
+  proof. Its failure at release 1.0's first `--release` run was not
+  repeated (rtl-repeat-r14, and r16's two runs); the sign-off's patience is 8.
+- The DRC deck ran on 108 of the die's 540 windows on r16; the others were
   not checked.
 - Two of the five mutants that the bench leaves alive, lane 1's descriptor
   count and the hop scheduler's c0_local load, are not equivalent to the
@@ -158,9 +127,10 @@ row says otherwise.
   packet N-1 within a few cycles, far below the rated 1,000-cycle spacing,
   read latency_cycles 128 against the 60-cycle budget, which the
   specification states for the rated spacing.
-- CI took 25.1 minutes on 611e3f3 (its own report) and 32.7 minutes in
-  the last local test (45f4441, 48.7 at f4e8e38), against the 20-minute aim. Placement takes
-  27 of the local run's minutes on 8 threads (runs/ci.rst).
+- CI's own report gave 27.1 minutes (1,628 s) for the landing before r16's
+  records, and
+  32.7 minutes in the last local test (45f4441), against the 20-minute aim.
+  Placement takes 27 of the local run's minutes on 8 threads (runs/ci.rst).
 - The timing models are fitted at the hand-off SDC's BUFx4 input drivers;
   their constraint arcs are scalars and do not follow a slower input slew
   (doc/integration.rst, Views).
