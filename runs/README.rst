@@ -609,7 +609,7 @@ does not give yet.
      - \-
      - \-
      - r16.rst
-   * - ci-f935736, ci-f4e8e38, ci-45f4441
+   * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
      - \-

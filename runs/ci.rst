@@ -15,6 +15,8 @@ HOME, with the target's own last line:
    test: bench side exit 0, flow side exit 0, 2924 s
    ci-45f4441 (nothing else running, 2026-12-28):
    test: bench side exit 0, flow side exit 0, 1964 s
+   ci-bde7c2b (nothing else running, 2026-12-29, env -i with PATH and an empty HOME):
+   test: bench side exit 0, flow side exit 0, 1526 s
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +32,9 @@ HOME, with the target's own last line:
      - 7 min
    * - ci-45f4441, parallel
      - 32.7 min
+     - not read
+   * - ci-bde7c2b, parallel
+     - 25.4 min
      - not read
 
 CI itself, on a clean checkout of 611e3f3 after that commit landed, passed in

@@ -275,4 +275,5 @@ What is open
 * The trunk stage ran 8,179 s of the 20,095 s of ``make signoff`` on 8
   threads.
 * The DRC deck ran on 108 of the die's 540 windows.
-* No local ``.ci/run`` was made of the commits that carry this record.
+* A local ``.ci/run`` of bde7c2b in a fresh clone with an empty HOME passed
+  in 1,526 s (ci-bde7c2b, runs/ci.rst), over the 20-minute aim.

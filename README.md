@@ -128,8 +128,8 @@ row says otherwise.
   read latency_cycles 128 against the 60-cycle budget, which the
   specification states for the rated spacing.
 - CI's own report gave 27.1 minutes (1,628 s) for the landing before r16's
-  records, and
-  32.7 minutes in the last local test (45f4441), against the 20-minute aim.
+  records, and the last local test (bde7c2b) 25.4 minutes, against the
+  20-minute aim.
   Placement takes 27 of the local run's minutes on 8 threads (runs/ci.rst).
 - The timing models are fitted at the hand-off SDC's BUFx4 input drivers;
   their constraint arcs are scalars and do not follow a slower input slew
@@ -148,9 +148,9 @@ It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies), then `signoff run --early` on the placed database and
 the floorplan check (scripts/floorplan_check.tcl). In a fresh clone with an
-empty HOME it passed in 32.7 minutes at commit 45f4441 with nothing else
-running (48.7 minutes at f4e8e38; the cause of the difference was not
-traced).
+empty HOME it passed in 25.4 minutes at commit bde7c2b with nothing else
+running (32.7 at 45f4441, 48.7 at f4e8e38; the cause of the differences was
+not traced).
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
 run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
 `make grt` balances and refines core_clk's tree before the stock global route
