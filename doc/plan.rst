@@ -569,7 +569,8 @@ repair still aims at zero on the estimate. On r16 the ECO's repair ended at
 +13.3 ps on its estimate and the routed result read +11.3 ps at sign-off,
 0.7 ps under the aim and 5.4 ps over the rebuild difference. r15 and r16,
 two clean builds of the same scripts in two clones on the same kind of
-machine, gave the same figures at every stage.
+machine, gave the same figures, run times aside, at every stage that both
+reached (r15 had no sign-off).
 
 Test
 ----

@@ -32,8 +32,8 @@ Verdicts
    * - own checks in ``make signoff`` (``make -k checks``)
      - all four pass: yield rules (all counts zero), scan shift (16 chains), four-state reset, clock report (336.8 ps, 70.5 ps)
    * - ``signoff run signoff/mse.toml -j 8 -D run=r16 --release``, first and
-       only run, nothing else running, from the project's checkout (with
-       its lock)
+       only run, nothing else running, from the project's checkout at
+       c439667 with a clean work tree (with its lock)
      - SIGNOFF PASS, 29 checks passed (release bars; lock passed), 1,422 s
    * - ``make views FLOW_RUN=r16`` with the view check
      - every view written; its status step stopped for the release report, which did not exist yet; ``make views-check FLOW_RUN=r16`` then passed all steps (0 of 34 port rows off at each corner, largest difference 8.6 ps), and status.txt was written after the release run (runs/r16.rst)

@@ -12,8 +12,8 @@ of slow clock leaves); between the two, only a probe script
 signoff/pending changed. The commits after b4fc87f that carry this record
 change records and documents only.
 
-Every figure of r16 up to the ECO's result, run times aside, equals r15's (runs/r15.rst),
-which ran the same scripts in another clone on the machine that was then
+Every figure of r16 up to the ECO's result, run times aside, equals
+r15's (runs/r15.rst), which ran the same scripts in another clone on the machine that was then
 replaced: global-route estimate, hold buffers, trunk groups, trunk-check
 markers, detailed-route violations, ECO changes and slacks.
 
@@ -44,8 +44,8 @@ files' times.
        of its own with the groups before it held; every group 0 violations,
        held nets changed 0, 0 wires below M6 outside own windows;
        connections 864,947 lines, equal to the input's but the wire type of
-       the 752 routed nets; 8,179 s, group processes from 303 s (77 nets)
-       down to 88 s (1 net), peak 11.7 GB
+       the 752 routed nets; 8,179 s, group processes from 88 s (1 net) to
+       421 s (40 nets), peak 11.7 GB
    * - trunk check (flow/trunk_check.tcl)
      - round 1: 16 markers, 1 confirmed (the M5 corner spacing between
        ``clknet_0_u_history/u_bank4/tail_clk`` and

@@ -345,8 +345,8 @@ The trunk stage on the clean runs r15 and r16
 r16 (``make signoff`` of b4fc87f in a fresh clone, 8 threads) routed the
 752 trunk nets in the same 33 groups as dev16, every group with 0
 violations and 0 wires below M6 outside its own windows, in 8,179 s of
-group processes (303 s for the first group of 77 nets, 88 s for the last
-of 1 net; r15, the same scripts, 5,657 s). The trunk check that follows the
+group processes (88 s to 421 s a group). r15, with the same scripts and
+groups, logged 5,657 s; why its stage was faster was not read. The trunk check that follows the
 stage (flow/trunk_check.tcl) confirmed dev16's M5 corner spacing and routed
 the net again; the detailed route left the wiring of all 752 nets
 unchanged, the ECO routed its 3 changed trunk nets again by the stage's

@@ -30,8 +30,9 @@ trunk nets. The release run of the sign-off
 at c439667, whose flow and checks are b4fc87f's, with its lock, nothing
 else running) passed on its first try: SIGNOFF PASS, 29 checks passed. The
 design is therefore **signed off**, as release 1.1 (doc/release.rst), whose
-views pass their check. The outline is frozen at commit 10d7708, and the RTL is that of 10d7708 with the staging read pointer registered in
-copies (a0c3107): core 288.738 x 169.830 um, die 292.410 x 171.990 um
+views pass their check. The outline is frozen at commit 10d7708, and the
+RTL is that of 10d7708 with the staging read pointer registered in copies
+(a0c3107): core 288.738 x 169.830 um, die 292.410 x 171.990 um
 (die_area_um2 50,291.6).
 
 Two design targets are missed by small amounts, and one aim: the clock
@@ -39,7 +40,7 @@ report reads 336.8 ps of insertion delay against the 335 ps design target
 (limit 350 ps) and 70.5 ps of skew against the 70 ps design target (limit
 80 ps), and the setup slack is +11.3 ps against the 12 ps that the plan
 aims at (it covers the 5.9 ps by which a rebuild of 5a4f26f on another
-machine differed from r14: +3.4 against +9.3 ps).
+machine differed from r14 (79898f4): +3.4 against +9.3 ps).
 
 The route stage routes the clock trunk first: flow/trunk_stage.tcl routes
 the trunk nets alone in groups whose pin-access windows do not touch and
@@ -97,15 +98,15 @@ row says otherwise.
   the limits of 350 and 80 ps are met. With the trunk routed on M6 and M7,
   extraction reads the routed tree 26.0 ps (earliest sinks) and 22.5 ps
   (latest) below the global route's estimate, against 16.3 and 16.9 ps on
-  r14, and the global-route stage ended at 359.3 ps on its estimate
+  r14 (79898f4), and the global-route stage ended at 359.3 ps on its estimate
   (doc/plan.rst, Floorplan and clocking).
 - Setup slack is +11.3 ps on r16, 0.7 ps under the 12 ps aim (twice the
   5.9 ps by which a clean rebuild of 5a4f26f on another machine read +3.4
-  ps against r14's +9.3 ps). The ECO's repair ended at +13.3 ps on its own
+  ps against r14's +9.3 ps, 79898f4). The ECO's repair ended at +13.3 ps on its own
   estimate and the routed, extracted result read 2.0 ps less; that loss was
   not traced (runs/r16.rst).
-- Hold slack is +3.2 ps at the fast corner on r16 (a scan-input path in the
-  background unit). The ECO times inputs against a reference register
+- Hold slack is +3.2 ps at the fast corner on r16 (a register to the scan
+  input SI of another register in the background unit). The ECO times inputs against a reference register
   picked with both corners loaded; on r16 that pick's early arrival differs
   from the one-corner pick by up to 1.29 ps (fabric_clk, fast corner),
   over the ECO's 1 ps input hold margin (scripts/reference_pick.tcl,
@@ -127,10 +128,10 @@ row says otherwise.
   packet N-1 within a few cycles, far below the rated 1,000-cycle spacing,
   read latency_cycles 128 against the 60-cycle budget, which the
   specification states for the rated spacing.
-- CI's own report gave 27.1 minutes (1,628 s) for the landing before r16's
-  records, and the last local test (bde7c2b) 25.4 minutes, against the
-  20-minute aim.
-  Placement takes 27 of the local run's minutes on 8 threads (runs/ci.rst).
+- CI's own report gave 27.1 minutes (1,628 s) for fc5481e, the last landed
+  commit before r16, and the local test ci-bde7c2b 25.4 minutes, against
+  the 20-minute aim. Placement took 27 of ci-f4e8e38's 48.7 minutes on 8
+  threads (runs/ci.rst); the stages of ci-bde7c2b were not read.
 - The timing models are fitted at the hand-off SDC's BUFx4 input drivers;
   their constraint arcs are scalars and do not follow a slower input slew
   (doc/integration.rst, Views).
