@@ -17,7 +17,7 @@ module background (
   input  logic [2:0][60:0]   sum_im,
 
   output logic               entry_free,      // a queue entry was released
-  output logic               zero_issued,     // one zero close was issued
+  output logic               run_done,        // a zero run made its last close
   output logic               token_done,
   output logic [15:0]        sat_count,
 
@@ -116,70 +116,158 @@ module background (
   // STREAM ISSUE
   // A read is never issued in the cycle after another issue, which keeps entries two
   // cycles apart, nor while the write of an earlier stream takes the port. An entry
-  // with a zero run leaves the queue after its own group, and the run counter then
-  // makes the zero closes ahead of every later entry.
+  // with a zero run leaves the queue after its own group, and its run counter makes
+  // the zero closes of the later groups. The closes and the zero run of the next
+  // packet go ahead of that run below its current group, since those streams have
+  // already had their zero close, and wait at it. So at most two packets write the
+  // history at a time, and each stream keeps packet order. A group is issued whole
+  // (three pairs) from one source: the queue head, then the newer run, then the
+  // older run. A token waits until both runs are done.
+  typedef enum logic [1:0] {
+    SRC_HEAD  = 2'd0,
+    SRC_NEWER = 2'd1,
+    SRC_OLDER = 2'd2
+  } source_t;
+
+  typedef struct packed {
+    logic [7:0] seq;
+    logic [5:0] slot;
+    logic       closing;
+    logic       first;
+    logic [3:0] k;
+  } run_desc_t;
+
   close_entry_t head;
+  run_desc_t    head_desc;
   logic [1:0]   issue_pair;
   logic         issued_q;
   logic         write_now;
+  logic         mid_group;
+  source_t      source_q;
+  logic         head_ok;
+  logic         newer_ok;
+  logic         sel_head;
+  logic         sel_newer;
+  logic         sel_older;
   logic         from_token;
   logic         issue;
   logic         issue_read;
   logic         last_pair;
+  logic         group_done;
 
-  logic         in_run;
-  logic [5:0]   run_group;
-  logic         run_last;
-  logic [7:0]   run_seq;
-  logic [5:0]   run_slot;
-  logic         run_closing;
-  logic         run_first;
-  logic [3:0]   run_k;
+  logic         older_active;
+  logic [5:0]   older_group;
+  run_desc_t    older_desc;
+  logic         newer_active;
+  logic [5:0]   newer_group;
+  run_desc_t    newer_desc;
+
+  logic [5:0]   issue_group;
+  run_desc_t    issue_desc;
+  logic         issue_zero;
 
   logic         st4_valid;
   logic         st4_token;
 
-  assign head       = queue[rd_ptr];
-  assign write_now  = st4_valid && !st4_token;
-  assign from_token = !in_run && head.token;
-  assign issue      = (in_run || count != 3'd0) && !issued_q && (from_token || !write_now);
+  assign head      = queue[rd_ptr];
+  assign head_desc = '{seq: head.seq, slot: head.slot, closing: head.closing, first: head.first, k: head.k};
+  assign write_now = st4_valid && !st4_token;
+  assign mid_group = issue_pair != 2'd0;
+
+  // With only the older run going, the head belongs to the packet right after it.
+  // A packet without a zero run closes group 63, which cannot go past the run, so a
+  // later packet's entry never reaches the head while the run lasts.
+  always_comb begin
+    if (count == 3'd0) begin
+      head_ok = 1'b0;
+    end else if (head.token || newer_active) begin
+      head_ok = !older_active && !newer_active;
+    end else begin
+      head_ok = !older_active || head.group < older_group;
+    end
+  end
+
+  // A waiting head entry puts the older run first, so that it ends and the entry can
+  // go past the newer one.
+  assign newer_ok   = newer_active && newer_group < older_group && count == 3'd0;
+  assign sel_head   = mid_group ? (source_q == SRC_HEAD) : head_ok;
+  assign sel_newer  = mid_group ? (source_q == SRC_NEWER) : (!head_ok && newer_ok);
+  assign sel_older  = mid_group ? (source_q == SRC_OLDER) : (!head_ok && !newer_ok && older_active);
+  assign from_token = sel_head && head.token;
+  assign issue      = (sel_head || sel_newer || sel_older) && !issued_q && (from_token || !write_now);
   assign issue_read = issue && !from_token;
   assign last_pair  = issue_pair == 2'd2;
-  assign pop        = issue && !in_run && (head.token || last_pair);
+  assign group_done = issue_read && last_pair;
+  assign pop        = issue && sel_head && (head.token || last_pair);
+  assign run_done   = group_done && sel_older && older_group == 6'd63;
+
+  always_comb begin
+    if (sel_older) begin
+      issue_group = older_group;
+      issue_desc  = older_desc;
+      issue_zero  = 1'b1;
+    end else if (sel_newer) begin
+      issue_group = newer_group;
+      issue_desc  = newer_desc;
+      issue_zero  = 1'b1;
+    end else begin
+      issue_group = head.group;
+      issue_desc  = head_desc;
+      issue_zero  = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_pair <= 2'd0;
-      in_run     <= 1'b0;
-      issued_q   <= 1'b0;
-      entry_free <= 1'b0;
-      zero_issued <= 1'b0;
+      issue_pair   <= 2'd0;
+      source_q     <= SRC_HEAD;
+      older_active <= 1'b0;
+      newer_active <= 1'b0;
+      issued_q     <= 1'b0;
+      entry_free   <= 1'b0;
     end else begin
       issued_q   <= issue;
       entry_free <= pop;
-      zero_issued <= issue_read && in_run && last_pair;
       if (issue_read) begin
         issue_pair <= last_pair ? 2'd0 : issue_pair + 2'd1;
-        if (last_pair) begin
-          in_run <= in_run ? !run_last : head.run;
+        if (!mid_group) begin
+          source_q <= sel_newer ? SRC_NEWER : (sel_older ? SRC_OLDER : SRC_HEAD);
+        end
+      end
+      if (run_done) begin
+        older_active <= newer_active;
+        newer_active <= 1'b0;
+      end
+      if (group_done && sel_head && head.run) begin
+        if (older_active) begin
+          newer_active <= 1'b1;
+        end else begin
+          older_active <= 1'b1;
         end
       end
     end
   end
 
+  // The newer run stays below the older one, so it never reaches group 63 first
+  // and is only moved up when the older run ends.
   always_ff @(posedge clk) begin
-    if (issue_read && last_pair) begin
-      if (in_run) begin
-        run_group <= run_group + 6'd1;
-        run_last  <= run_group == 6'd62;
+    if (group_done && sel_older) begin
+      older_group <= older_group + 6'd1;
+      if (older_group == 6'd63) begin
+        older_group <= newer_group;
+        older_desc  <= newer_desc;
+      end
+    end
+    if (group_done && sel_newer) begin
+      newer_group <= newer_group + 6'd1;
+    end
+    if (group_done && sel_head && head.run) begin
+      if (older_active) begin
+        newer_group <= head.group + 6'd1;
+        newer_desc  <= head_desc;
       end else begin
-        run_group   <= head.group + 6'd1;
-        run_last    <= head.group == 6'd62;
-        run_seq     <= head.seq;
-        run_slot    <= head.slot;
-        run_closing <= head.closing;
-        run_first   <= head.first;
-        run_k       <= head.k;
+        older_group <= head.group + 6'd1;
+        older_desc  <= head_desc;
       end
     end
   end
@@ -238,15 +326,15 @@ module background (
 
   always_ff @(posedge clk) begin
     iss_pair    <= issue_pair;
-    iss_group   <= in_run ? run_group : head.group;
-    iss_seq     <= in_run ? run_seq : head.seq;
-    iss_slot    <= in_run ? run_slot : head.slot;
-    iss_closing <= in_run ? run_closing : head.closing;
-    iss_first   <= in_run ? run_first : head.first;
-    iss_k       <= in_run ? run_k : head.k;
-    iss_sat     <= in_run ? 1'b0 : pair_sat;
-    iss_x_re    <= in_run ? 32'sd0 : pair_x_re;
-    iss_x_im    <= in_run ? 32'sd0 : pair_x_im;
+    iss_group   <= issue_group;
+    iss_seq     <= issue_desc.seq;
+    iss_slot    <= issue_desc.slot;
+    iss_closing <= issue_desc.closing;
+    iss_first   <= issue_desc.first;
+    iss_k       <= issue_desc.k;
+    iss_sat     <= issue_zero ? 1'b0 : pair_sat;
+    iss_x_re    <= issue_zero ? 32'sd0 : pair_x_re;
+    iss_x_im    <= issue_zero ? 32'sd0 : pair_x_im;
   end
 
   logic               st1_valid;
@@ -322,7 +410,7 @@ module background (
     .rst_n   (rst_n),
     .rd_en   (issue_read),
     .wr_en   (write_now),
-    .addr    (write_now ? write_addr : {issue_pair, in_run ? run_group : head.group}),
+    .addr    (write_now ? write_addr : {issue_pair, issue_group}),
     .wr_data (write_word),
     .rd_data (average_word)
   );

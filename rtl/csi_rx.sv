@@ -18,7 +18,8 @@ module csi_rx (
   output logic         beat_config_reserved,  // a configuration beat with [127:32] set
   input  logic         beat_take,
 
-  input  logic         run_hold,              // too many zero closes wait in the close queue
+  input  logic         run_hold,              // two zero runs are open
+  input  logic         config_hold,           // a status beat is pending or its token is on its way
   input  logic         hops_pending,
   input  logic [7:0]   oldest_seq
 );
@@ -92,19 +93,25 @@ module csi_rx (
   end
 
   // PORT
-  // A beat that ends a packet waits at the port while the zero-close backlog is long or
-  // another packet end is still buffered, and a first beat waits while its slot is protected.
-  // Both rules look at tlast and tuser of the offered beat, so the wait is seen by the
-  // source instead of being hidden in the skid buffer. The registered ready is also
-  // masked by the synchronizer's second stage, so it falls one cycle before the
-  // synchronous reset reaches this logic.
+  // A beat that ends a packet waits at the port while two zero runs are open or
+  // another packet end is still buffered, a configuration beat waits while a status
+  // beat is pending or another configuration beat is buffered, and a first beat waits
+  // while its slot is protected. The rules look at tlast and tuser of the offered
+  // beat, so the wait is seen by the source instead of being hidden in the skid
+  // buffer. The registered ready is also masked by the synchronizer's second stage,
+  // so it falls one cycle before the synchronous reset reaches this logic.
   logic end_hold;
+  logic config_wait;
 
   assign end_hold     = run_hold
                      || (head_valid && head_beat[132])
                      || (skid_valid && skid_beat[132]);
+  assign config_wait  = config_hold
+                     || (head_valid && head_beat[129])
+                     || (skid_valid && skid_beat[129]);
   assign s_csi_tready = ready_q && hold_n
                      && !(port_ends && end_hold)
+                     && !(s_csi_tuser && config_wait)
                      && !(port_first && first_hold);
   assign accept       = s_csi_tvalid && s_csi_tready;
 

@@ -49,6 +49,7 @@ module front_end (
   logic         beat_config_reserved;
   logic         beat_take;
   logic         run_hold;
+  logic         config_hold;
 
   csi_rx u_csi_rx (
     .clk                  (clk),
@@ -67,6 +68,7 @@ module front_end (
     .beat_config_reserved (beat_config_reserved),
     .beat_take            (beat_take),
     .run_hold             (run_hold),
+    .config_hold          (config_hold),
     .hops_pending         (hops_pending),
     .oldest_seq           (oldest_seq)
   );
@@ -86,7 +88,7 @@ module front_end (
   logic              close_first;
   logic [3:0]        close_k;
   logic              entry_free;
-  logic              zero_issued;
+  logic              run_done;
   logic              token_done;
   logic [15:0]       sat_count;
 
@@ -116,9 +118,10 @@ module front_end (
     .close_first          (close_first),
     .close_k              (close_k),
     .entry_free           (entry_free),
-    .zero_issued          (zero_issued),
+    .run_done             (run_done),
     .token_done           (token_done),
     .run_hold             (run_hold),
+    .config_hold          (config_hold),
     .sat_count            (sat_count),
     .hop_push             (hop_push),
     .hop_seq              (hop_seq),
@@ -201,7 +204,7 @@ module front_end (
     .sum_re         (sum_re),
     .sum_im         (sum_im),
     .entry_free     (entry_free),
-    .zero_issued    (zero_issued),
+    .run_done       (run_done),
     .token_done     (token_done),
     .sat_count      (sat_count),
     .ent_valid      (ent_valid),

@@ -21,8 +21,8 @@ module hist_bank #(
   output logic [23:0]           read_data,
   output logic                  read_sat,
   output logic                  full,
-  output logic [7:0]            commit_seq,
-  output logic [5:0]            commit_count
+  output logic [1:0][7:0]       commit_seq,     // by sequence parity
+  output logic [1:0][5:0]       commit_count
 );
 
   // READ SELECT
@@ -118,16 +118,25 @@ module hist_bank #(
   end
 
   // WRITE COMMIT
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_seq <= 8'hff;
-      commit_count <= 6'd32;
-    end else if (drain) begin
-      commit_seq <= head_seq;
-      commit_count <= head_count;
-    end else if (bypass) begin
-      commit_seq <= push_seq;
-      commit_count <= push_count;
+  // Words of two consecutive packets can interleave, so the last word written is
+  // kept for each sequence parity. Words of one packet are written in order.
+  logic       commit;
+  logic [7:0] commit_word_seq;
+  logic [5:0] commit_word_count;
+
+  assign commit            = drain || bypass;
+  assign commit_word_seq   = drain ? head_seq : push_seq;
+  assign commit_word_count = drain ? head_count : push_count;
+
+  for (genvar w = 0; w < 2; w++) begin : g_commit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        commit_seq[w] <= 8'hfe + 8'(w);
+        commit_count[w] <= 6'd32;
+      end else if (commit && commit_word_seq[0] == 1'(w)) begin
+        commit_seq[w] <= commit_word_seq;
+        commit_count[w] <= commit_word_count;
+      end
     end
   end
 

@@ -24,8 +24,8 @@ module history #(
   output logic [LANES-1:0][23:0] hist_data,
   output logic [LANES-1:0]       hist_sat,
 
-  output logic [5:0][7:0]        commit_seq,
-  output logic [5:0][5:0]        commit_count,
+  output logic [5:0][1:0][7:0]   commit_seq,
+  output logic [5:0][1:0][5:0]   commit_count,
   output logic                   lane_stall
 );
 

@@ -42,31 +42,42 @@ module history_packer (
 
   // WORD ASSEMBLY
   // A word starts at position 0, which clears the later positions, so a
-  // write-through word carries zeros where entries are not yet known.
-  logic         word_clk;
-  logic [23:0]  field_data [5];
-  logic [4:0]   field_sat;
+  // write-through word carries zeros where entries are not yet known. Two
+  // consecutive packets can have words open at once (a zero run of one and the
+  // closes of the next), so each sequence parity has its own word.
+  logic         parity;
+  logic [1:0]   word_clk;
+  logic [124:0] stored [2];
 
-  clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (ent_valid),
-    .test_enable (test_enable),
-    .gclk        (word_clk)
-  );
+  assign parity = ent_seq[0];
 
-  always_ff @(posedge word_clk) begin
-    for (int f = 0; f < 5; f++) begin
-      if (position == 3'(f)) begin
-        field_data[f] <= ent_data;
-        field_sat[f] <= ent_sat;
-      end else if (position == 3'd0) begin
-        field_data[f] <= '0;
-        field_sat[f] <= 1'b0;
+  for (genvar w = 0; w < 2; w++) begin : g_word
+    logic [23:0] field_data [5];
+    logic [4:0]  field_sat;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (ent_valid && parity == 1'(w)),
+      .test_enable (test_enable),
+      .gclk        (word_clk[w])
+    );
+
+    always_ff @(posedge word_clk[w]) begin
+      for (int f = 0; f < 5; f++) begin
+        if (position == 3'(f)) begin
+          field_data[f] <= ent_data;
+          field_sat[f] <= ent_sat;
+        end else if (position == 3'd0) begin
+          field_data[f] <= '0;
+          field_sat[f] <= 1'b0;
+        end
       end
     end
+
+    assign stored[w] = {field_sat, field_data[4], field_data[3], field_data[2], field_data[1], field_data[0]};
   end
 
-  assign word_data = {field_sat, field_data[4], field_data[3], field_data[2], field_data[1], field_data[0]};
+  assign word_data = stored[word_seq[0]];
 
   // WRITE REQUEST
   always_ff @(posedge clk) begin

@@ -20,8 +20,8 @@ module hop_scheduler #(
   output logic [LANES-1:0][2:0] rd_bank,
   output logic [LANES-1:0][7:0] rd_addr,
   output logic [LANES-1:0][2:0] rd_entry,
-  input  logic [5:0][7:0]       commit_seq,
-  input  logic [5:0][5:0]       commit_count,
+  input  logic [5:0][1:0][7:0]  commit_seq,
+  input  logic [5:0][1:0][5:0]  commit_count,
   input  logic                  lane_stall,
 
   input  logic [LANES-1:0]      lane_room,
@@ -390,33 +390,34 @@ module hop_scheduler #(
     end
 
     // entry interlock
-    // Entry (M, b, l) is in the SRAM when commit_seq[b] - M is 1 to 127, or 0
-    // with l below commit_count[b].
+    // Entry (M, b, l) is in the SRAM when the last commit of M's parity in bank b
+    // is of M + 2 or later (M - 127 being older), or of M with l below its count.
+    // Packet M + 2 writes bank b only after M has written all of it.
     always_comb begin
       case (c0_bank)
         3'd0: begin
-          seq0 = commit_seq[0];
-          written0 = commit_count[0];
+          seq0 = commit_seq[0][c0_packet[0]];
+          written0 = commit_count[0][c0_packet[0]];
         end
         3'd1: begin
-          seq0 = commit_seq[1];
-          written0 = commit_count[1];
+          seq0 = commit_seq[1][c0_packet[0]];
+          written0 = commit_count[1][c0_packet[0]];
         end
         3'd2: begin
-          seq0 = commit_seq[2];
-          written0 = commit_count[2];
+          seq0 = commit_seq[2][c0_packet[0]];
+          written0 = commit_count[2][c0_packet[0]];
         end
         3'd3: begin
-          seq0 = commit_seq[3];
-          written0 = commit_count[3];
+          seq0 = commit_seq[3][c0_packet[0]];
+          written0 = commit_count[3][c0_packet[0]];
         end
         3'd4: begin
-          seq0 = commit_seq[4];
-          written0 = commit_count[4];
+          seq0 = commit_seq[4][c0_packet[0]];
+          written0 = commit_count[4][c0_packet[0]];
         end
         default: begin
-          seq0 = commit_seq[5];
-          written0 = commit_count[5];
+          seq0 = commit_seq[5][c0_packet[0]];
+          written0 = commit_count[5][c0_packet[0]];
         end
       endcase
     end

@@ -85,8 +85,8 @@ module mse #(
   logic [LANES-1:0]       hist_valid;
   logic [LANES-1:0][23:0] hist_data;
   logic [LANES-1:0]       hist_sat;
-  logic [5:0][7:0]        commit_seq;
-  logic [5:0][5:0]        commit_count;
+  logic [5:0][1:0][7:0]   commit_seq;
+  logic [5:0][1:0][5:0]   commit_count;
   logic                   lane_stall;
 
   // LANES

@@ -28,9 +28,10 @@ module mse_control #(
   output logic         close_first,
   output logic [3:0]   close_k,
   input  logic         entry_free,
-  input  logic         zero_issued,
+  input  logic         run_done,
   input  logic         token_done,
   output logic         run_hold,
+  output logic         config_hold,
   input  logic [15:0]  sat_count,
 
   output logic         hop_push,
@@ -50,7 +51,6 @@ module mse_control #(
 );
 
   localparam int QUEUE_ENTRIES = 6;
-  localparam int RUN_HOLD_LIMIT = 15;
 
   // SETTINGS
   logic [1:0] group_code;     // G = 8 << group_code
@@ -82,7 +82,7 @@ module mse_control #(
 
   // FLOW STATE
   logic [2:0] entries_used;
-  logic [6:0] zero_backlog;   // zero closes queued but not yet issued
+  logic [1:0] runs_open;      // zero runs accepted and not yet done
   logic       token_busy;
 
   // COUNTERS
@@ -123,14 +123,15 @@ module mse_control #(
   assign needs_entry = tone_close || cut_close || token;
 
   // STALL RULES
-  // The zero-run rule and slot protection act at the port in csi_rx. A configuration
-  // beat inside a CSI packet first ends the packet in a cycle of its own and is taken
-  // in a later cycle.
+  // The status rule and slot protection act at the port in csi_rx, which takes a
+  // configuration beat only while config_hold is low and no other configuration beat
+  // is buffered there. A configuration beat inside a CSI packet first ends the packet
+  // in a cycle of its own and is taken in a later cycle.
   logic       stall;
   logic       act;
 
-  assign stall = (needs_entry && entries_used == 3'(QUEUE_ENTRIES))
-              || (token && (status_pending || status_valid || token_busy));
+  assign stall       = needs_entry && entries_used == 3'(QUEUE_ENTRIES);
+  assign config_hold = status_pending || status_valid || token_busy;
 
   assign act       = beat_valid && !stall;
   assign beat_take = act && !cut;
@@ -338,22 +339,18 @@ module mse_control #(
 
   // QUEUE ENTRIES AND ZERO RUNS
   // Entries are counted from the beat that needs one until the background releases
-  // it, so the queue can never overflow with closes still inside the lanes. A packet
-  // end is held at the port while more than RUN_HOLD_LIMIT zero closes wait, which
-  // bounds the backlog to 78 groups (about 470 cycles) after one-group packets, and
-  // still lets a short packet follow a 996-tone packet without a wait.
-  logic [6:0] run_groups;
-
-  assign run_groups = 7'd63 - 7'(cur_group[5:0]);
-  assign run_hold   = zero_backlog > 7'(RUN_HOLD_LIMIT);
+  // it, so the queue can never overflow with closes still inside the lanes. The
+  // background keeps two zero runs at a time, so a packet end is held at the port
+  // while two are open.
+  assign run_hold = runs_open == 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entries_used <= 3'd0;
-      zero_backlog <= 7'd0;
+      runs_open    <= 2'd0;
     end else begin
       entries_used <= entries_used + 3'(act && needs_entry) - 3'(entry_free);
-      zero_backlog <= zero_backlog + ((act && needs_entry && sb_run) ? run_groups : 7'd0) - 7'(zero_issued);
+      runs_open    <= runs_open + 2'(act && needs_entry && sb_run) - 2'(run_done);
     end
   end
 

@@ -221,8 +221,11 @@ module spectrum_tx #(
   end
 
   // STATUS BEAT
-  // The beat is held until the fabric side has sent it. The passed test is made
-  // only while running, because the read pointer is cleared during a clear.
+  // The beat is held until it has left on m_spec. The reader holds its read pointer
+  // from a clear request until it acknowledges the clear, so a written beat is tested
+  // against the crossed pointer through a clear until the acknowledge is seen, and
+  // written again only if it has not passed by then. The test stops before the
+  // cleared pointer can cross, whichever synchronizer delivers first.
   assign status_distance = rd_ptr_seen - status_index - 5'd1;
   assign status_passed   = !status_distance[4];
   assign status_ready    = (status_state == STATUS_EMPTY) && !in_reset;
@@ -249,9 +252,9 @@ module spectrum_tx #(
         end
       end
       default: begin
-        if (leave_run) begin
+        if (in_reset || wr_clear_done || rd_clear_ack_sync) begin
           status_state_next = STATUS_WAITING;
-        end else if (running && status_passed) begin
+        end else if (status_passed) begin
           status_state_next = STATUS_EMPTY;
         end
       end
