@@ -70,7 +70,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=reset_sweep",
-      "+test=stall"
+      "+test=stall",
+      "+test=status_beats"
     ],
     "timescale": "1ns/1ps"
   },

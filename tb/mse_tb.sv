@@ -11,6 +11,7 @@ module mse_tb;
 
   // LIMITS
   localparam int LATENCY_LIMIT = 60;
+  localparam int HOP_LIMIT = 3200;
   localparam int PACE_LIMIT = 64;           // one group time at G = 64
 
   // CLOCKS AND RESETS
@@ -143,6 +144,14 @@ module mse_tb;
   bit in_csi_packet = 1'b0;
   longint spectrum_known [int];              // core cycle of the beat that made it known, by tuser[13:0]
 
+  // Configuration beats against pending status beats. Rule 1 ends a status
+  // beat's pending time when it is offered on m_spec, rule 2 when it has left.
+  int status_rule = 0;
+  longint configs_accepted = 0;
+  longint config_accept_fabric_cycle = 0;
+  int statuses_owed = 0;
+  bit status_on_port = 1'b0;
+
   always @(negedge core_clk) begin
     csi_fire = s_csi_tvalid && s_csi_tready;
     csi_waiting = s_csi_tvalid && !s_csi_tready;
@@ -231,6 +240,14 @@ module mse_tb;
       in_csi_packet = 1'b0;
       packets_accepted++;
     end
+    if (accepted.user) begin
+      if (status_rule > 0 && statuses_owed > (status_rule == 1 && status_on_port ? 1 : 0))
+        fail($sformatf("configuration beat with tag %0d accepted while %0d status beat(s) pending",
+                       accepted.data[31:24], statuses_owed));
+      configs_accepted++;
+      config_accept_fabric_cycle = fabric_cycle;
+      statuses_owed++;
+    end
     made = model.spectra.size();
     closed = model.beat(accepted.data, accepted.last, accepted.user);
     for (int i = made; i < model.spectra.size(); i++)
@@ -259,6 +276,7 @@ module mse_tb;
 
   int sink_ready_percent = 100;
   bit sink_stop = 1'b0;
+  bit ready_through_reset = 1'b0;            // sink keeps tready while fabric_rst_n is low
   int sink_pause_after = -1;
   int sink_stop_stream = -1;
   int sink_budget = 0;
@@ -283,6 +301,9 @@ module mse_tb;
 
   longint spectra_received = 0;
   longint statuses_received = 0;
+  bit repeat_forbidden = 1'b0;
+  bit status_tag_seen [256];
+  int status_entry_hits = 0;
   longint spectra_skipped = 0;
   longint zero_filled = 0;
   longint duplicates = 0;
@@ -301,6 +322,7 @@ module mse_tb;
     spec_waiting = m_spec_tvalid && !m_spec_tready && live;
     spec_waiting_payload = {m_spec_tdata, m_spec_tuser, m_spec_tlast};
     spec_fire = m_spec_tvalid && m_spec_tready;
+    status_on_port = m_spec_tvalid && m_spec_tuser[15] && live;
     spec_data = m_spec_tdata;
     spec_user = m_spec_tuser;
     spec_last = m_spec_tlast;
@@ -309,6 +331,8 @@ module mse_tb;
   always @(posedge fabric_clk) begin
     bit pin_next;
 
+    if (!fabric_sync[0] && fabric_sync[1] && spec_fire && spec_user[15])
+      status_entry_hits++;
     fabric_sync <= {fabric_sync[1:0], fabric_rst_n};
 
     if (spec_fire) begin
@@ -334,7 +358,7 @@ module mse_tb;
       end
     end
 
-    if (!pin_next || sink_stop || fabric_cycle < sink_stall_until)
+    if ((!pin_next && !ready_through_reset) || sink_stop || fabric_cycle < sink_stall_until)
       m_spec_tready <= 1'b0;
     else if (sink_ready_percent >= 100)
       m_spec_tready <= 1'b1;
@@ -355,6 +379,7 @@ module mse_tb;
     drops_seen = 0;
     skipped_at_core_reset = spectra_skipped;
     stall_pending = 0;
+    statuses_owed = 0;
     for (int h = 0; h < 64; h++)
       hop_closed[h] = 1'b0;
   endfunction
@@ -502,8 +527,16 @@ module mse_tb;
     got.data = data;
     got.user = user;
     statuses_received++;
+    status_on_port = 1'b0;
     if (!last)
       fail("status beat without tlast");
+
+    if (repeat_forbidden && status_tag_seen[data[7:0]]) begin
+      duplicates++;
+      fail($sformatf("status beat with tag %0d sent a second time", data[7:0]));
+      return;
+    end
+    status_tag_seen[data[7:0]] = 1'b1;
 
     if (old_statuses.size() > 0 && status_matches(old_statuses[0], data, user)) begin
       void'(old_statuses.pop_front());
@@ -519,6 +552,8 @@ module mse_tb;
       $display("note: status beat with tag %0d repeated after a fabric reset", data[7:0]);
       return;
     end
+    if (statuses_owed > 0)
+      statuses_owed--;
 
     if (model.statuses.size() == 0) begin
       fail($sformatf("unexpected status beat %032h tuser %04h", data, user));
@@ -702,37 +737,88 @@ module mse_tb;
   endtask
 
   // FIGURES
-  task automatic print_figures(int first_hop, int last_hop);
+  longint worst_hop_cycles = -1000000;
+  longint worst_latency = -1000000;
+  longint worst_stall = -1;
+  string worst_hop_case = "";
+  string worst_latency_case = "";
+  string worst_stall_case = "";
+  string limit_misses[$];
+
+  function automatic void clear_hop_records();
+    for (int h = 0; h < 64; h++) begin
+      stall_by_hop[h] = 0;
+      hop_last_csi[h] = 0;
+      hop_closed[h] = 1'b0;
+      hop_first_spectrum[h] = 0;
+      hop_last_spectrum[h] = 0;
+      hop_seen[h] = 1'b0;
+    end
+  endfunction
+
+  // Worst hop of one case against the limits
+  function automatic void measure_case(int group_size, int final_tones, int first_hop, int hops);
+    string label;
     longint hop_cycles;
     longint latency;
     longint stall;
-    int measured;
-    hop_cycles = -1000000;
-    latency = -1000000;
-    stall = 0;
-    measured = 0;
-    for (int h = first_hop; h <= last_hop; h++) begin
+    longint case_hop_cycles;
+    longint case_latency;
+    longint case_stall;
+    label = $sformatf("G = %0d, N = %0d", group_size, final_tones);
+    case_hop_cycles = -1000000;
+    case_latency = -1000000;
+    case_stall = 0;
+    for (int h = first_hop; h < first_hop + hops; h++) begin
       if (!hop_closed[h % 64] || !hop_seen[h % 64]) begin
-        fail($sformatf("hop %0d gave no spectra to measure", h));
+        fail($sformatf("hop %0d at %s gave no spectra to measure", h, label));
         continue;
       end
-      $display("hop %0d: last s_csi beat at %0d, first spectrum %0d, last spectrum %0d, input stall %0d",
-               h, hop_last_csi[h % 64], hop_first_spectrum[h % 64], hop_last_spectrum[h % 64],
-               stall_by_hop[h % 64]);
-      if (hop_last_spectrum[h % 64] - hop_last_csi[h % 64] > hop_cycles)
-        hop_cycles = hop_last_spectrum[h % 64] - hop_last_csi[h % 64];
-      if (hop_first_spectrum[h % 64] - hop_last_csi[h % 64] > latency)
-        latency = hop_first_spectrum[h % 64] - hop_last_csi[h % 64];
-      if (stall_by_hop[h % 64] > stall)
-        stall = stall_by_hop[h % 64];
-      measured++;
+      hop_cycles = hop_last_spectrum[h % 64] - hop_last_csi[h % 64];
+      latency = hop_first_spectrum[h % 64] - hop_last_csi[h % 64];
+      stall = stall_by_hop[h % 64];
+      $display("workload %s, hop %0d: last s_csi beat at %0d, hop_cycles %0d, latency_cycles %0d, input_stall_cycles %0d",
+               label, h, hop_last_csi[h % 64], hop_cycles, latency, stall);
+      if (hop_cycles > case_hop_cycles)
+        case_hop_cycles = hop_cycles;
+      if (latency > case_latency)
+        case_latency = latency;
+      if (stall > case_stall)
+        case_stall = stall;
+      if (hop_cycles > worst_hop_cycles) begin
+        worst_hop_cycles = hop_cycles;
+        worst_hop_case = label;
+      end
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+        worst_latency_case = label;
+      end
+      if (stall > worst_stall) begin
+        worst_stall = stall;
+        worst_stall_case = label;
+      end
     end
-    if (measured > 0) begin
-      $display("FIGURE hop_cycles %0d", hop_cycles);
-      $display("FIGURE latency_cycles %0d", latency);
-      $display("FIGURE input_stall_cycles %0d", stall);
+    if (case_hop_cycles > HOP_LIMIT || case_latency > LATENCY_LIMIT || case_stall > 0)
+      limit_misses.push_back($sformatf("%s: hop_cycles %0d (limit %0d), latency_cycles %0d (limit %0d), input_stall_cycles %0d (limit 0)",
+                                       label, case_hop_cycles, HOP_LIMIT, case_latency, LATENCY_LIMIT, case_stall));
+  endfunction
+
+  // The figures are printed ahead of the limit checks, so that a run that
+  // fails still gives them.
+  function automatic void report_workload();
+    if (worst_stall < 0) begin
+      fail("workload measured no hop");
+      return;
     end
-  endtask
+    $display("workload worst hop_cycles %0d at %s", worst_hop_cycles, worst_hop_case);
+    $display("workload worst latency_cycles %0d at %s", worst_latency, worst_latency_case);
+    $display("workload worst input_stall_cycles %0d at %s", worst_stall, worst_stall_case);
+    $display("FIGURE hop_cycles %0d", worst_hop_cycles);
+    $display("FIGURE latency_cycles %0d", worst_latency);
+    $display("FIGURE input_stall_cycles %0d", worst_stall);
+    foreach (limit_misses[i])
+      fail($sformatf("workload limit missed at %s", limit_misses[i]));
+  endfunction
 
   // TESTS
   task automatic send_raw_config(logic [127:0] data, bit last = 1'b1);
@@ -747,23 +833,35 @@ module mse_tb;
     end
   endtask
 
+  // Rated spacing at every group size. Each case starts on a drained engine
+  // and runs three hops of 996, 996, 996 and final_tones tones, with first
+  // beats 1,000 cycles apart.
   task automatic test_workload();
-    int lengths [20] = '{996, 996, 996, 16, 996, 996, 996, 996, 996, 996,
-                         996, 9, 996, 996, 996, 996, 996, 996, 996, 1};
+    int sizes [4] = '{8, 16, 32, 64};
+    int finals [4];
     int first_hop;
     longint start;
+    watchdog_cycles = 500000;
+    status_rule = 1;
     power_up(16);
-    send_config(16, 0, 4, 4, 1);
-    fill_history(32, 400);
+    for (int i = 0; i < 4; i++) begin
+      finals = '{1, sizes[i], 242, 996};
+      send_config(sizes[i], 0, 4, 4, 1 + i);
+      fill_history(32, 4);
+      wait_drained();
+      for (int j = 0; j < 4; j++) begin
+        clear_hop_records();
+        first_hop = model.hops;
+        start = core_cycle + 8;
+        for (int p = 0; p < 12; p++)
+          start_packet_at(start + 1000 * p, (p % 4 == 3) ? finals[j] : 996);
+        wait_drained();
+        measure_case(sizes[i], finals[j], first_hop, 3);
+      end
+    end
+    send_config(16, 0, 4, 4, 5);
     wait_drained();
-    first_hop = model.hops;
-    start = core_cycle + 8;
-    for (int p = 0; p < 20; p++)
-      start_packet_at(start + 1000 * p, lengths[p]);
-    wait_drained();
-    print_figures(first_hop, first_hop + 4);
-    send_config(16, 0, 4, 4, 2);
-    wait_drained();
+    report_workload();
   endtask
 
   // Long partial packets at G = 64 and G = 32 must not hold the input
@@ -772,6 +870,7 @@ module mse_tb;
     longint start;
     longint stalls;
     power_up(16);
+    status_rule = 1;
     for (int i = 0; i < 2; i++) begin
       send_config(sizes[i], i, 5, 4, 1 + i);
       fill_history(32, sizes[i]);
@@ -808,6 +907,7 @@ module mse_tb;
     int lengths_8 [14] = '{1, 1, 1, 3, 7, 8, 9, 100, 511, 512, 513, 600, 1, 2};
     int lengths_64 [12] = '{1, 1, 1, 64, 1, 65, 1, 996, 1, 4097, 1, 63};
     power_up(16);
+    status_rule = 1;
     send_config(8, 1, 3, 4, 1);
     for (int p = 0; p < 44; p++) begin
       wait_source_below(64);
@@ -827,6 +927,7 @@ module mse_tb;
   // single packet that clamps in the middle of a window
   task automatic test_exponents();
     power_up(16);
+    status_rule = 1;
     send_config(8, 0, 4, 8, 1);
     fill_mixed(40, 200);
     send_config(8, 0, 4, 8, 2);
@@ -841,6 +942,7 @@ module mse_tb;
 
   task automatic test_config();
     power_up(16);
+    status_rule = 1;
 
     // restart in mid-hop by a change of group size
     send_packet(40);
@@ -912,6 +1014,7 @@ module mse_tb;
   task automatic test_backpressure();
     bit done;
     power_up(16);
+    status_rule = 1;
     send_config(8, 3, 5, 4, 1);
     done = 1'b0;
     fork
@@ -1114,6 +1217,7 @@ module mse_tb;
     longint accepted;
     int packet;
     power_up(16);
+    status_rule = 1;
 
     // Tail of a packet cut by the reset. It is discarded and must not count
     // as a packet for slot protection.
@@ -1155,6 +1259,89 @@ module mse_tb;
     wait_drained();
   endtask
 
+  // Configuration beats against a pending status beat, and a fabric reset
+  // whose entry edge transfers a status beat
+  task automatic test_status_beats();
+    longint configs_before;
+    longint stalls_before;
+    longint delay;
+    int hits_before;
+    int resets_before;
+    int cases;
+    int tag;
+    power_up(16);
+    wait_core(100);
+    status_rule = 2;
+
+    // two configuration beats in consecutive cycles on an idle engine
+    send_config(16, 0, 4, 1, 1);
+    send_config(16, 0, 4, 1, 2);
+    wait_drained();
+
+    // FIFO full behind a stopped sink, then two configuration beats and a
+    // packet of 64 G tones
+    fill_history(31, 4);
+    send_packet(2);
+    sink_stop_stream = 64;
+    while (!sink_stop)
+      @(posedge fabric_clk);
+    wait_core(4000);
+    configs_before = configs_accepted;
+    stalls_before = mid_packet_stalls;
+    send_config(16, 0, 4, 1, 3);
+    send_config(16, 0, 4, 1, 4);
+    send_packet(1024);
+    wait_core(3000);
+    if (configs_accepted - configs_before != 1)
+      fail($sformatf("%0d configuration beats accepted while m_spec_tready was low, 1 expected",
+                     configs_accepted - configs_before));
+    sink_stop = 1'b0;
+    wait_drained();
+    if (mid_packet_stalls != stalls_before)
+      fail($sformatf("%0d stall cycles inside the packet behind the configuration beats",
+                     mid_packet_stalls - stalls_before));
+
+    // The sink keeps tready high through the fabric reset, so the status beat
+    // can leave at the edge where the reset reaches stage 2. The delay from
+    // acceptance to that edge is measured first and the reset swept around it.
+    status_rule = 0;
+    repeat_forbidden = 1'b1;
+    ready_through_reset = 1'b1;
+    for (int t = 0; t < 256; t++)
+      status_tag_seen[t] = 1'b0;
+    send_config(16, 0, 4, 1, 10);
+    wait_drained();
+    delay = last_status_fabric_cycle - config_accept_fabric_cycle;
+    $display("status sweep: status beat leaves %0d fabric edges after its configuration beat", delay);
+    tag = 11;
+    cases = 0;
+    for (int length = 8; length <= 20; length += 2) begin
+      for (int offset = -2; offset <= 1; offset++) begin
+        configs_before = configs_accepted;
+        hits_before = status_entry_hits;
+        send_config(16, 0, 4, 1, tag);
+        while (configs_accepted == configs_before)
+          @(posedge core_clk);
+        resets_before = fabric_resets;
+        fabric_reset(length, config_accept_fabric_cycle + delay - 2 + offset);
+        if (fabric_resets != resets_before + 1)
+          fail($sformatf("fabric reset for tag %0d was scheduled too late to be applied", tag));
+        wait_fabric(200);
+        wait_drained();
+        $display("status sweep: tag %0d, reset of %0d cycles at offset %0d, status beat at the entry edge: %0d",
+                 tag, length, offset, status_entry_hits - hits_before);
+        tag++;
+        cases++;
+      end
+    end
+    $display("status sweep: %0d of %0d cases transferred the status beat at the reset's entry edge",
+             status_entry_hits, cases);
+    if (status_entry_hits == 0)
+      fail("no fabric reset entered at the edge that transferred a status beat");
+    repeat_forbidden = 1'b0;
+    ready_through_reset = 1'b0;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1168,6 +1355,7 @@ module mse_tb;
       "both_resets": test_both_resets();
       "reset_sweep": test_reset_sweep();
       "stall": test_stall();
+      "status_beats": test_status_beats();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
