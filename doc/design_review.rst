@@ -24,16 +24,16 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
    * - A tlast closes up to 49 groups at once (294 port cycles at G = 64), and
        the next packet's closes have nowhere to wait.
      - serious
-     - A close queue of six, one zero run per packet made by a counter, real
-       closes first.
+     - A close queue of six, and a zero run per packet made by a counter. The
+       background keeps two runs, and a later packet's closes go ahead of an
+       earlier run below its current group.
      - test=group_size, test=packets (one-beat packets back to back)
    * - At G = 32 and 64 with 996-tone packets every 1,000 cycles, the first-beat
        stall rule holds every packet for 160 to 230 cycles, and the rated run at
        G = 16 hides it.
      - serious
-     - The next packet is accepted while the zero run drains and its closes
-       queue behind the run. Input waits only when the queue is full or a
-       second tlast arrives before the run ends.
+     - The next packet is accepted while the zero run drains. Input waits only
+       when the queue is full or a packet ends while two zero runs are open.
      - test=group_size (G = 32 and 64 at 1,000-cycle spacing, no input wait)
    * - Worst-case latency is 64 cycles when the hop's final packet has at most
        G tones, because the first word waits for four more groups.
@@ -56,10 +56,10 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
    * - A fabric reset loses a queued status beat, and output resumes in
        mid-spectrum.
      - serious
-     - Status beats stay in the core until the read side has passed them and
-       are sent again. Output resumes at the first beat of a spectrum, and a
+     - Status beats stay in the core until they have left on m_spec and are
+       sent again. Output resumes at the first beat of a spectrum, and a
        configuration beat waits while a status beat is pending.
-     - test=fabric_reset
+     - test=fabric_reset, test=status_beats
    * - With async-assert reset synchronizers, s_csi_tready is still high at the
        edge where the core logic enters reset, so a beat is handed over and
        thrown away, and flip-flops may leave reset a cycle apart.
@@ -88,15 +88,37 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
      - test=stall (an armed pass cancelled when H changes from 1), test=config
    * - Three lanes overrun the bank ports and the output port.
      - moderate
-     - A full write buffer stalls every lane for one cycle, and the plan states
-       the output-bound pass at LANES = 3.
-     - Only if LANES = 3 is chosen (runs/ records the choice).
+     - A full write buffer stalls every lane for one cycle. The plan rates
+       LANES = 2 only and gives the output port as the bound at LANES = 3.
+     - Not covered; the bench runs LANES = 2.
    * - The budget rows did not follow the schedule, and a first hop could
        leave before its window was full.
      - moderate
      - Both final-packet cases are budgeted, the figures are defined on named
        beats, and a hop gives spectra only with a full window after a restart.
      - test=workload
+   * - At G = 32 and 64 a short final packet after a 996-tone packet waits
+       behind that packet's zero run. Its tlast is held for up to 209 cycles,
+       and latency and hop time reach 129 and 3,254 cycles.
+     - serious
+     - The next packet's closes and zero run go ahead of the earlier run below
+       its current group. Packers and banks keep a word and a commit record per
+       sequence parity, and a packet end waits only while two runs are open.
+     - test=workload (G = 8 to 64, final packets of 1, G, 242 and 996 tones)
+   * - A configuration beat is accepted while the status beat of the one before
+       is pending, and one that waits inside the block holds the CSI beats
+       behind it in mid-packet.
+     - serious
+     - The status rule acts on the offered beat at the port. A status beat is
+       pending until it has left on m_spec.
+     - test=status_beats
+   * - A status beat that left at the edge where a fabric reset arrives is sent
+       again after the reset.
+     - serious
+     - The core tests the beat against the crossed read pointer through the
+       clear until the reader's acknowledge arrives, since the reader holds its
+       pointer until then.
+     - test=status_beats (fabric resets swept around the transfer edge)
    * - The packer split words across the bank boundary at group 31.
      - moderate
      - A word also closes at local group 31.

@@ -180,7 +180,8 @@ Status beat
 The answer to each configuration beat, on m_spec with tuser[15] = 1, tlast = 1,
 tuser[7:0] = 0, tuser[13:8] = hop counter mod 64 and tuser[14] = 0. The
 settings are those in force after the configuration beat, and the counters
-include every CSI packet accepted before it.
+include every CSI packet accepted before it. The format error counter includes
+the configuration beat's own error.
 
 .. list-table::
    :header-rows: 1
@@ -219,10 +220,12 @@ Spectrum packet
 
 Each spectrum is eight beats with tlast on the eighth. Beat j carries bins 4j to
 4j+3, bin 4j+i in [32i+31:32i] with I in the low and Q in the high 16 bits, both
-signed. tuser[7:0] is the stream s = 64p + g, tuser[13:8] the hop number mod 64,
-tuser[14] the flag and tuser[15] = 0, the same on all eight beats. The flag is
-set when an entry of the stream's window saturated, or when the beat belongs to
-a spectrum completed with zero data after a core reset.
+signed. tuser[7:0] is the stream s = 64p + g, tuser[13:8] the hop number mod 64
+and tuser[15] = 0, the same on all eight beats. tuser[14] is the flag, set when
+an entry of the stream's window saturated. In a spectrum completed with zero
+data after a core reset the zero beats carry the flag, so the sink takes the
+flag from the eighth beat. A spectrum has begun once the FIFO read side, which
+holds up to three beats with the one on m_spec, has taken its first beat.
 
 Spectra of one hop leave in the order s = 64p + g with k = 3g + p ascending.
 
@@ -244,8 +247,10 @@ Ordering and collisions
        hop, cancels the pass before any of it has left; any other change leaves
        it alone
    * - a configuration beat while a status beat is pending
-     - the configuration beat waits (tready low) until the status beat has been
-       passed by the FIFO read side
+     - the configuration beat waits (tready low) until the status beat has left
+       on m_spec. A status beat is pending from the acceptance of its
+       configuration beat until it has left on m_spec, so at most one
+       configuration beat is accepted while m_spec_tready is low
    * - a configuration beat inside a CSI packet
      - the CSI packet ends before it, with a format error
    * - a status beat and a spectrum on m_spec
@@ -264,11 +269,16 @@ Ordering and collisions
        begun is completed with zero data and the flag set
    * - fabric reset during a FIFO transfer
      - m_spec_tvalid falls; the FIFO is emptied by handshake; spectra reaching
-       the FIFO meanwhile are dropped and counted; output resumes at the first
-       beat of a spectrum; the sink discards the spectrum it cut
+       the FIFO write side meanwhile are dropped and counted, but spectra
+       emptied from the FIFO and the one cut on m_spec are not counted; output
+       resumes at the first beat of a spectrum; the sink discards the spectrum
+       it cut
    * - fabric reset with a status beat pending
-     - the status beat is sent again after the reset
+     - the status beat has not left on m_spec, so it is written into the FIFO
+       again after the reset and leaves once
    * - the first cycle after a reset
-     - s_csi_tready (or m_spec_tvalid) may be high in the first cycle after the
-       synchronizer's third stage releases, and a beat offered then is accepted
-       normally
+     - s_csi_tready is low in the first cycle after the third stage of the core
+       reset synchronizer releases and can rise in the second, so a beat offered
+       in the first cycle is taken in the second. m_spec_tvalid is low in the
+       first cycle after the third stage of the fabric reset synchronizer
+       releases and stays low until the FIFO's clear handshake has ended

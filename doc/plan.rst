@@ -31,7 +31,7 @@ Clocks and sizes
    * - scan shift
      - 100 MHz on both clocks (mode `shift`)
    * - LANES
-     - Doppler lanes, 1 to 3 legal, 2 planned
+     - Doppler lanes, 1 to 3 legal, 2 rated
    * - planned size
      - about 119,000 synthesized cells at LANES = 2, the seven SRAMs included
    * - history
@@ -44,9 +44,12 @@ The hop time sets the size. The first synthesis of the full RTL gave 87,137,
 and the lane count"). One lane needs 6,144 cycles for a transform pass, so a
 four-packet hop at 1,000-cycle spacing cannot finish within its 3,200 cycles.
 We therefore plan LANES = 2, the smallest count that meets the hop time, and
-about 119,000 cells. Each further lane adds about 31,500 cells. The first
-estimate of about 51,000 placed instances was made before any synthesis and
-is superseded.
+about 119,000 cells. Only LANES = 2 is rated. A third lane does not shorten the
+hop in proportion, because the output port at 750 MHz bounds the pass at about
+2,253 core cycles (1,536 beats, estimated from the beat count) and the
+background port and the six-entry close queue do not scale with the lane count.
+Each further lane adds about 31,500 cells. The first estimate of about 51,000
+placed instances was made before any synthesis and is superseded.
 
 Normal operation
 ----------------
@@ -82,8 +85,9 @@ read back in status beats.
      - every hop whose first CSI beat has not been accepted
 
 A restart starts the background averages and the history fill count again.
-Only a change of G or of the reference antenna causes one; a configuration
-beat that writes the values already in force changes nothing.
+A core reset, or a change of G or of the reference antenna, causes one. Each
+configuration beat is compared with the settings left by the one before, and a
+restart that is due stays due.
 
 Tone products and groups
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,8 +164,9 @@ Hops and spectra
 Hops are counted per packet. At the first beat of a CSI packet that starts a hop,
 the hop length H is taken from the setting and held for that hop. The packet
 with the hop's H-th packet closes it. A restart starts a new hop at the next
-packet. Hops are numbered from 0 after a core reset, and the hop number on the
-spectra is taken modulo 64.
+packet. A restart abandons an open hop, which is neither counted nor numbered.
+Hops are numbered from 0 after a core reset, and the hop number on the spectra
+is taken modulo 64.
 
 A hop that closes at packet N gives spectra only if all 32 packets N-31 to N
 follow the last restart (the fill count has reached 32). Its window is packets
@@ -202,7 +207,8 @@ Every sample y is at most 32,767 in magnitude and the window sums to 524,287, so
 no intermediate value reaches 2^20 and the final result always fits 16 bits. The
 transform therefore needs 21 signed bits and no saturation. The spectrum flag is
 the OR of the saturation bits of the stream's 32 entries, so it is known before
-the first beat leaves and is the same on all eight beats.
+the first beat leaves and is the same on all eight beats of a spectrum that no
+core reset cuts.
 
 Status beats
 ~~~~~~~~~~~~
@@ -241,40 +247,59 @@ All counters are cleared by a core reset and wrap.
      - entries with the saturation bit set
    * - spectrum drops
      - 8
-     - spectra dropped because the fabric side was in reset
+     - spectra dropped at the FIFO write side while the fabric side is in reset
+       or the FIFO is cleared; spectra emptied from the FIFO and the one cut on
+       m_spec are not counted
 
 Flow control and stall rules
 ----------------------------
 
-The engine accepts a beat every cycle in the rated case. The rules act on the
-beat offered at the port, so s_csi_tready depends on that beat's s_csi_tlast and
-s_csi_tuser in the same cycle. s_csi_tready is low only in these cases:
+The engine accepts a beat every cycle in the rated case, which is a CSI packet
+every 1,000 core cycles or more, first beat to first beat, of 1 to 996 tones at
+any G, with H of 4 or more and m_spec_tready high. The latency and hop-time
+figures are judged in the rated case. The rules act on the beat offered at the
+port, so s_csi_tready depends on that beat's s_csi_tlast and s_csi_tuser in the
+same cycle. s_csi_tready is low only in these cases:
 
-#. The core is in reset, or the reset synchronizer's second stage is low.
+#. The core is in reset, the reset synchronizer's second stage is low, or it is
+   the first cycle after the third stage releases. s_csi_tready can rise in the
+   second cycle, so a beat offered in the first cycle is taken in the second.
 #. The close queue is full (six entries).
 #. The beat ends a packet (tlast, or a configuration beat that would end a CSI
-   packet) while more than 15 zero closes of earlier packets are still queued.
+   packet) while the zero runs of two earlier packets are still open, or while
+   another packet end is still buffered at the port.
 #. The beat is the first beat of a CSI packet whose slot is still in the window of
    a hop that has closed or is armed but whose pass has not read all its entries
    (packet M waits while M > N + 4 for the oldest such hop N).
-#. The beat is a configuration beat and a status beat is pending (formed but not
-   yet passed by the read side of the FIFO, or its configuration beat still
-   in the close queue).
+#. The beat is a configuration beat and a status beat is pending. A status beat
+   is pending from the acceptance of its configuration beat until it has left
+   on m_spec, so at most one configuration beat is accepted while m_spec_tready
+   is low.
 
 The background SRAM has one port. Each stream update costs one read and one
 write, so a group close (three streams) takes six port cycles and G >= 8 keeps
 the port at 75% or less. A packet shorter than 64G closes its remaining groups
-at once, so the close queue holds up to six real closes, and one zero run (a
-start group) is held apart from them by a counter that makes its zero closes in
-order. The next packet's real closes queue behind the run and are accepted while
-it drains. At G = 32 and 996 tones the run has 32 groups (192 port cycles) and
-the next packet queues five closes meanwhile, and at G = 64 the run has 48 groups
-(288 port cycles) against four closes, so no beat waits in either case. A packet
-end waits only while more than 15 zero closes are queued, which bounds the
-backlog at about 78 groups (470 port cycles) and lets a short packet follow a
-long one without waiting. One-beat packets back to
-back are held at their tlast for the length of the previous run (384 port cycles
-at most).
+at once with a zero run. Its last close carries the start group, and a run
+counter makes the zero closes in group order. The close queue holds up to six
+real closes, and the background keeps two zero runs, an older and a newer.
+
+The next packet's closes, and then its own zero run, go ahead of the older run
+for every group below the run's current group, because those streams have
+already had their zero close. At that group they wait. Every stream is
+therefore updated in packet order, and at most two packets write the history at
+a time. Each history packer keeps an open word, and each bank a commit record,
+per sequence parity, so the two packets never share one. A queue entry of a
+third packet waits until the older run ends, and while it waits the background
+serves the older run first. A packet without a zero run closes group 63, so no
+later entry can pass a run through it.
+
+At 1,000-cycle spacing the zero run of a 996-tone packet (32 groups and 192 port
+cycles at G = 32, 48 groups and 288 port cycles at G = 64) ends long before the
+next packet does, and the closes of a short final packet go ahead of it. No beat
+waits, and the hop's first entries are written at once. A packet end waits only
+while two zero runs are open (rule 3), which bounds the backlog at two runs
+(126 groups, 756 port cycles). One-beat packets back to back are held at their
+tlast until the older of the two runs ends.
 
 The lanes arm for the hop that will close at packet N once they are free and
 packet N-1 has begun, provided N is known to close a hop with spectra. Every read
@@ -293,22 +318,30 @@ Budgets at LANES = 2 (core cycles):
    * - transform pass, 96 streams x 32 entries per lane
      - 3,072
    * - hop time when the final packet is at most G tones
-     - about 3,130 of 3,200
+     - about 3,180 of 3,200
    * - hop time when the final packet has 996 tones
-     - about 2,200
+     - about 2,200 (2,460 at G = 64)
    * - latency when the final packet is at most G tones: input and
        accumulation 9, queue order behind the previous packet's last closes up
        to 9, background 6, word write and read 6, lane 18, staging and FIFO
        crossing about 10
      - about 57 of 60
    * - latency when the final packet has 996 tones
-     - about -870
+     - about -880 to -940
    * - output load, 16 beats per 32 core cycles against 750 Mbeat/s
      - 73%
 
+The bench's workload runs the rated case at G = 8, 16, 32 and 64, each with
+three hops of 996, 996, 996 and N tones (N = 1, G, 242 and 996), and reports
+the worst of each figure with its case. On commit 7bfe40a (run bench-7bfe40a)
+the worst hop time was 3,176 cycles (G = 64, N = 1), the worst latency 53
+cycles (G = 64, N = 64) and the input stall 0.
+
 latency_cycles is the core cycle of the hop's first m_spec beat minus that of
 the hop's last s_csi beat, and may be negative. hop_cycles runs from the same
-s_csi beat to the hop's last spectrum beat. Both assume m_spec_tready high.
+s_csi beat to the hop's last spectrum beat. Both assume m_spec_tready high. An
+m_spec beat counts in the core cycle of the last core_clk edge at or before the
+fabric_clk edge that transfers it.
 
 Resets and clock domains
 ------------------------
@@ -338,7 +371,7 @@ The clocks must run during a reset.
 After a core reset the engine accepts and discards CSI beats up to and including
 the first beat with tlast, because the modem does not share this reset and may
 be in mid-packet. A configuration beat ends the discarding and is processed
-normally.
+normally. Discarded beats are not counted.
 
 The FIFO is the only data crossing. Its Gray pointers and the clear handshake
 cross through two-stage synchronizers. A reset of either domain empties the FIFO
@@ -352,9 +385,9 @@ the round trip.
 While the fabric side is in reset or the FIFO is being cleared, spectra reaching
 the FIFO's write side are dropped whole and counted, and a spectrum partly
 written before the clear is dropped too. Writing resumes at the first beat of a
-spectrum. A status beat stays in the core until the read side has passed it, and
-is written again after a fabric reset. If the core resets while the fabric side
-is in mid-spectrum, the fabric side completes that spectrum with zero data, the
+spectrum. A status beat stays in the core until it has left on m_spec, and is
+written again after a fabric reset. If the core resets after the fabric side has
+begun a spectrum, the fabric side completes that spectrum with zero data, the
 same stream and hop number, and the flag bit set.
 
 Microarchitecture
