@@ -609,6 +609,26 @@ does not give yet.
      - \-
      - \-
      - r16.rst
+   * - bench-pre-7bfe40a
+     - 7bfe40a's bench with rtl/ of b3b6a22, ``signoff run --only design,bench``, 3 jobs
+     - bench: 7 of 12 runs pass; workload worst 3,254 / 129 / 209 (hop, latency, input stall)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - port-faults.rst
+   * - bench-7bfe40a
+     - 7bfe40a (RTL of 20d245e), ``signoff run --only lock,design,bench,coverage,mutants``, 3 jobs
+     - bench 12 of 12, workload worst 3,176 / 53 / 0; coverage 99.7% / 99.7%; mutants 27 of 30, 19 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - port-faults.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
