@@ -42,9 +42,20 @@ synth: $(DESIGN_JSON)
 floorplan: synth
 	$(ORFS) floorplan
 
-# The flow stops at the placement checks.
-place: floorplan
+# The stock placement up to resizing, then the project's detailed placement (flow/detail_place.tcl), which
+# the stock step's copy of 3_5_place_dp.odb into 3_place.odb then follows. The detailed placement runs again
+# when resizing's result is newer than its own. The flow stops at the placement checks.
+define PLACE_STEPS
+	$(ORFS) $(FLOW_RESULTS)/3_4_place_resized.odb
+	if [ ! -e $(FLOW_RESULTS)/3_5_place_dp.odb ] || [ $(FLOW_RESULTS)/3_4_place_resized.odb -nt $(FLOW_RESULTS)/3_5_place_dp.odb ] \
+	   || [ $(FLOW_DIR)/detail_place.tcl -nt $(FLOW_RESULTS)/3_5_place_dp.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/detail_place.tcl RUN_LOG_NAME_STEM=3_5_place_dp; \
+	fi
 	$(ORFS) place
+endef
+
+place: floorplan
+	$(PLACE_STEPS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
 
 place-check:
@@ -57,7 +68,7 @@ floorplan-check:
 # Each stage starts from the database that the stage before saved in the same run, and runs again when that
 # database or one of its own scripts is newer than its result.
 $(FLOW_RESULTS)/3_place.odb:
-	$(ORFS) place
+	$(PLACE_STEPS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check
 
 cts: $(FLOW_RESULTS)/4_cts.odb
