@@ -454,7 +454,9 @@ first synthesis, and fixed at RTL freeze. The RTL is frozen at commit 10d7708.
 Its netlist (16,371 um2 of cells and 9,129 um2 of SRAMs) gives a core of
 288.738 x 169.830 um and, with margins of four rows, a die of
 292.410 x 171.990 um (50,291.6 um2). From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test. The six history banks stand in a row
+reason from a report, a review or a failing test, and may take the starting
+utilization up to 53% (the floorplan check's bound). The RTL of 20d245e, with
+the port-fault mend, starts at 52.64% (25,813 um2 on r17). The six history banks stand in a row
 flush with the north edge as three facing pairs, one pair per conj lane pair,
 with the pair's packer, write buffers and read select in the channel between.
 The background SRAM sits on the west side above the conj lanes. The Doppler

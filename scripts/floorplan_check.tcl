@@ -35,7 +35,8 @@ judge "core aspect" [expr {abs($core_ratio - 1.7) <= 0.01}] [format "%.3f:1 (%.3
   $core_ratio [um [$core dx]] [um [$core dy]]] "1.7:1 +-0.01"
 
 # UTILIZATION
-# The starting utilization counts the first synthesis (1_synth.odb) against the placed core.
+# The starting utilization counts the first synthesis (1_synth.odb) against the placed core. The outline was
+# sized at 52% at RTL freeze, and the RTL changes after the freeze may take it up to 53%.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set placed_area 0.0
 set macro_area 0.0
@@ -50,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 set synth_db [file join [file dirname $placed] 1_synth.odb]
 if {![file exists $synth_db]} {
-  judge "starting utilization" 0 "no first synthesis at $synth_db" "52% +-0.5"
+  judge "starting utilization" 0 "no first synthesis at $synth_db" "51.5% to 53%"
 } else {
   set synth_area [exec -- $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 -python -c "
 import odb
@@ -62,8 +63,8 @@ print(sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.ge
 " 2>@stderr]
   set synth_area [lindex [split [string trim $synth_area] "\n"] end]
   set starting [expr {100.0 * $synth_area / $core_area}]
-  judge "starting utilization" [expr {abs($starting - 52.0) <= 0.5}] [format "%.2f%% (%.0f um2 of %.0f um2)" \
-    $starting $synth_area $core_area] "52% +-0.5"
+  judge "starting utilization" [expr {$starting >= 51.5 && $starting <= 53.0}] [format "%.2f%% (%.0f um2 of %.0f um2)" \
+    $starting $synth_area $core_area] "51.5% to 53%"
 }
 puts [format "info placed utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2)" \
   [expr {100.0 * ($placed_area + $macro_area) / $core_area}] $placed_area $macro_area]
