@@ -17,6 +17,9 @@ HOME, with the target's own last line:
    test: bench side exit 0, flow side exit 0, 1964 s
    ci-bde7c2b (nothing else running, 2026-12-29, env -i with PATH and an empty HOME):
    test: bench side exit 0, flow side exit 0, 1526 s
+   ci-bc6a67d (at nice 19 beside r17's trunk stage on 12 threads until 20:35 UTC, about the
+   first 25 minutes, and a one-core formal proof run throughout; HOME unset, 2026-12-29):
+   test: bench side exit 0, flow side exit 0, 2934 s
 
 .. list-table::
    :header-rows: 1
@@ -36,11 +39,20 @@ HOME, with the target's own last line:
    * - ci-bde7c2b, parallel
      - 25.4 min
      - not read
+   * - ci-bc6a67d, parallel, loaded
+     - 48.9 min
+     - about 10 min (mutants 459 s)
 
 CI itself, on a clean checkout of 611e3f3 after that commit landed, passed in
 1,507 s (25.1 minutes) by its own report, so the local runs above were about
 twice as slow as the CI host. The 20-minute aim is still missed there by about
 five minutes.
+
+ci-bc6a67d is the first run with the extended workload (about 290,000 core
+cycles) and the status-beat run. Its bench side (bench 74 s, coverage 86 s,
+mutants 459 s) still ended long before the flow, whose global placement took
+13.5 minutes under the load of r17 at normal priority. It gives no clean
+time for the commit.
 
 The bench side now ends long before the flow, but the whole run took about
 ten minutes longer than the serial one, so the flow side alone grew. We did

@@ -19,7 +19,18 @@ m_spec pin strip. Clocks, resets and scan enter on the west edge.
 
 ## Status
 
-Run r16 (commit b4fc87f) is a `make signoff` from an empty build folder in
+The RTL on this branch (20d245e) mends three faults at the CSI and spectrum
+ports that release 1.1 has (runs/port-faults.rst): a short final packet after
+a long one waited behind that packet's zero run at G = 32 and 64, a
+configuration beat was taken while the previous status beat was pending, and
+a status beat that left at the edge of a fabric reset was sent again. The
+bench passes on it with the three bench figures met at every G
+(bench-7bfe40a). **This RTL is not laid out yet.** Its first layout, r17,
+reached global route and was stopped in the trunk stage (runs/r17.rst), so
+it has no routed database and no sign-off. Every layout figure below is
+release 1.1's, which is of the earlier RTL and has the three faults.
+
+Release 1.1 is run r16 (commit b4fc87f) is a `make signoff` from an empty build folder in
 a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
 Its sign-off ended in SIGNOFF PASS (28 checks passed, none open; the lock
 is compared in the release run), every own check passed, and the three
@@ -28,8 +39,8 @@ unpadded cells, and 0 clock trunk wires below M6 outside pin access on 752
 trunk nets. The release run of the sign-off
 (`signoff run signoff/mse.toml -D run=r16 --release`, from this checkout
 at c439667, whose flow and checks are b4fc87f's, with its lock, nothing
-else running) passed on its first try: SIGNOFF PASS, 29 checks passed. The
-design is therefore **signed off**, as release 1.1 (doc/release.rst), whose
+else running) passed on its first try: SIGNOFF PASS, 29 checks passed. That
+layout is therefore **signed off**, as release 1.1 (doc/release.rst), whose
 views pass their check. The outline is frozen at commit 10d7708, and the
 RTL is that of 10d7708 with the staging read pointer registered in copies
 (a0c3107): core 288.738 x 169.830 um, die 292.410 x 171.990 um
@@ -53,29 +64,32 @@ min of r16's 5 h 35 min.
 
 Closed: every sign-off check and every own check on r16; the yield-rule
 counts; scan shift, four-state reset and the clock report's limits; the
-rebuild from committed files in one pass; three of the five surviving
-mutants, proved equivalent. Open: the two clock design targets (1.8 and
-0.5 ps over) and the setup aim (0.7 ps under), two survivors that the
-specification cannot fail, DRC on all windows, the trunk stage's run time
-and the CI time (see Open items).
+rebuild from committed files in one pass; the three port faults in the RTL
+and the bench. Open: the layout and sign-off of this branch's RTL; on r16,
+the two clock design targets (1.8 and 0.5 ps over) and the setup aim (0.7 ps
+under); two survivors that the specification cannot fail; DRC on all
+windows; the trunk stage's run time and the CI time (see Open items).
 
 ## Targets and results
 
-All figures are from run r16 (commit b4fc87f): sign-off figures from
+The bench rows (hop time, latency, input stall, coverage, mutants) are from
+bench-7bfe40a, the sign-off's bench, coverage and mutants on this branch's
+RTL (runs/port-faults.rst). Every other figure is from run r16 (commit
+b4fc87f, release 1.1, the earlier RTL): sign-off figures from
 `signoff run signoff/mse.toml -D run=r16` in `make signoff`, own checks from
 `make -k checks FLOW_RUN=r16` inside the same `make signoff`, except where a
 row says otherwise.
 
-| target | limit | measured on r16 | source |
+| target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup | 909 ps at the slow corner, 5% OCV | met, +11.3 ps | sign-off |
 | fabric clock, setup | 1,333 ps | met | sign-off |
 | hold, both modes | 0 at every corner | met, +3.2 ps at the fast corner | sign-off |
 | port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 21.3 ps | sign-off |
 | clock-pin slew | 60 ps at the typical corner | met, 45.8 ps worst | sign-off |
-| hop time (bench_hop_cycles) | at most 3,200 cycles | 3,169 | sign-off bench |
-| latency (bench_latency_cycles) | at most 60 cycles | 57 | sign-off bench |
-| input stall (bench_input_stall_cycles) | 0 | 0 | sign-off bench |
+| hop time (bench_hop_cycles), worst over G = 8 to 64 and final packets of 1, G, 242 and 996 tones | at most 3,200 cycles | 3,176 (G = 64, final packet 1 tone) | sign-off bench |
+| latency (bench_latency_cycles), same cases | at most 60 cycles | 53 (G = 64, final packet 64 tones) | sign-off bench |
+| input stall (bench_input_stall_cycles), same cases | 0 | 0 at every G | sign-off bench |
 | outline (die_area_um2) | 50,291 to 50,292 um2, 1.7:1, long side south | 50,291.6 um2 | sign-off goals |
 | SLVT share | at most 35% of cells | 23.7% (30,748 of 129,772) | clock report |
 | core_clk skew, insertion delay | 80 ps, 350 ps at the slow corner (design targets 70 ps, 335 ps) | limits met, 70.5 ps and 336.8 ps; design targets missed by 0.5 ps and 1.8 ps | clock report |
@@ -86,12 +100,22 @@ row says otherwise.
 | scan shift through all 16 chains | every chain returns its pattern | all 16, 20,817 scan registers | scan shift |
 | four-state reset of the control outputs | none unknown | none unknown | four-state run of the RTL |
 | equivalence, RTL match, crossings | proved | passed (in the RTL match, 101 of 64,166 compare points rest on random runs of 20,000 cycles, not on a proof) | sign-off |
-| coverage | 90% of lines and branches | 99.8% and 99.8% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | sign-off |
+| coverage | 90% of lines and branches | 99.7% and 99.7% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% and 95% | sign-off |
 | instances | about 119,000 synthesized cells at LANES = 2 (plan) | 129,835 placed, 119,741 at synthesis | sign-off |
 | power on the workload | none set | 89.1 mW | sign-off |
 
 ## Open items
+
+- This branch's RTL (20d245e) has no layout. Run r17 reached global route
+  (estimated sinks 299.2 to 366.1 ps, +0.5 ps setup on the estimate) and was
+  stopped in the trunk stage, whose groups ran up to 1.7 times as long as
+  r16's (runs/r17.rst). Release 1.1's layout and views keep the three port
+  faults. The mended RTL starts at 52.64% utilization in the frozen outline
+  (52.0% at freeze), within the floorplan check's bound of 53%.
+- The workload run is now about 290,000 core cycles, a quarter of them short
+  fill packets, and the sign-off takes power from the whole run, so a power
+  figure on this bench averages over a lighter load than r16's 89.1 mW did.
 
 - Clock design targets: r16's clock report reads 336.8 ps of insertion
   delay (design target 335 ps) and 70.5 ps of skew (design target 70 ps);
@@ -124,13 +148,14 @@ row says otherwise.
   4 cycles, which the specification does not bound, so no bench check can
   fail them. The other three are proved equivalent (run proofs-r1 of
   `make mutant-proofs`, scripts as committed in b60b7d5, runs/mutants.rst).
-- A probe outside the bench (not kept), with packet N following a short
+- A probe outside the bench (not kept, on release 1.1's RTL, not repeated on
+  this branch's), with packet N following a short
   packet N-1 within a few cycles, far below the rated 1,000-cycle spacing,
   read latency_cycles 128 against the 60-cycle budget, which the
   specification states for the rated spacing.
-- CI's own report gave 27.1 minutes (1,628 s) for fc5481e, the last landed
-  commit before r16, and the local test ci-bde7c2b 25.4 minutes, against
-  the 20-minute aim. Placement took 27 of ci-f4e8e38's 48.7 minutes on 8
+- CI's own report gave 26.2 minutes (1,569 s) for b3b6a22, the last landed
+  commit, and the local test ci-bde7c2b 25.4 minutes, against the 20-minute
+  aim. ci-bc6a67d, loaded, took 48.9 minutes. Placement took 27 of ci-f4e8e38's 48.7 minutes on 8
   threads (runs/ci.rst); the stages of ci-bde7c2b were not read.
 - The timing models are fitted at the hand-off SDC's BUFx4 input drivers;
   their constraint arcs are scalars and do not follow a slower input slew
@@ -150,10 +175,13 @@ It runs `signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants`
 unconnected supplies), then `signoff run --early` on the placed database and
 the floorplan check (scripts/floorplan_check.tcl). In a fresh clone with an
 empty HOME it passed in 25.4 minutes at commit bde7c2b with nothing else
-running (32.7 at 45f4441, 48.7 at f4e8e38; the cause of the differences was
+running, and in 48.9 minutes at bc6a67d at nice 19 beside a layout run for its
+first half (runs/ci.rst) (32.7 at 45f4441, 48.7 at f4e8e38; the cause of the differences was
 not traced).
 `make` builds the routed GDS in build/flow; `make place FLOW_RUN=NAME` puts a
-run in build/NAME, and `make cts`, `grt`, `route` and `final` continue it.
+run in build/NAME (the stock placement, with the project's own detailed
+placement, flow/detail_place.tcl, which legalizes again after
+improve_placement), and `make cts`, `grt`, `route` and `final` continue it.
 `make grt` balances and refines core_clk's tree before the stock global route
 (flow/clock_balance.tcl, flow/clock_refine.tcl), and `make route` ends with
 the ECO stage (flow/eco.tcl), which reads the port budgets again on
