@@ -629,7 +629,17 @@ does not give yet.
      - \-
      - \-
      - port-faults.rst
-   * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b
+   * - r17
+     - 20d245e, ``make signoff FLOW_RUN=r17 FLOW_THREADS=12`` in a fresh clone; continued at 0abc21e after DPL-0033 in the stock detailed placement
+     - global route; stopped by hand in the trunk stage (4 of 30 groups routed)
+     - +0.5 (flow's estimate)
+     - 0
+     - +9.5 (flow's estimate)
+     - \-
+     - \-
+     - 25,627.9 at synthesis with the SRAMs
+     - r17.rst
+   * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
      - \-
