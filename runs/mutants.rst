@@ -239,3 +239,36 @@ background_port (522 s) and of mutant 104 (1,105 s).
   cycles after N-1 the same probe gave 48 and 49. The plan's 60-cycle budget
   assumes the pass is armed during packet N-1, which the rated spacing
   gives.
+
+The port-fault mend (proofs-r2)
+-------------------------------
+
+The mend of 20d245e changed the background's run registers, the packers'
+words (one per sequence parity) and the banks' commit records, so the
+harnesses no longer matched: on 20d245e the history proof's miter failed at
+step 1 on the bank box's pins, because the commit records widened the box's
+free word from 40 to 54 bits. The harnesses under tests/equivalence now
+follow the new RTL. The bank box is 54 bits, the packer compare covers both
+parity words, the background compare uses the older and newer run
+registers, and the packer's group-order assumption is kept per parity. The
+avg_ram_read_capture miter also asserts that the three packers' stored words
+agree, without which the induction ended undecided, and the counterexample
+search of scheduler_c0_local has 4,800 s (it timed out at 1,800 s after
+step 66). No expected result changed.
+
+Run proofs-r2 (``make mutant-proofs`` on 20d245e's RTL with these
+harnesses, one thread, 65.7 minutes, the machine shared with a layout run
+for part of it) ended all 14 tasks as expected. The equivalent tasks
+(signoff_14's read capture, the issued reset, the lane outputs, the packer
+flag, the scheduler unchanged) passed, and every control mutant failed at the
+step and for the reason given above, for example mutant 104 at step 71 on
+rd_en.
+
+- The packer harness's per-parity order assumption is taken from the
+  background's issue rule (packet M + 2 starts in a bank only after M's zero
+  run has ended). The bench checks that order through every spectrum, but no
+  proof does.
+- The draw of bench-7bfe40a on 20d245e leaves four survivors, 27 of 30 and
+  19 of 20 caught: the issued reset and the read capture, proved equivalent
+  here, and lane 1's descriptor count and mutant 104, which stay survivors
+  for the reasons above.

@@ -51,9 +51,11 @@
   check (gold.word_addr == gate.word_addr); \
   check (gold.word_seq == gate.word_seq); \
   check (gold.word_count == gate.word_count); \
-  check (gold.field_sat == gate.field_sat); \
+  check (gold.g_word[0].field_sat == gate.g_word[0].field_sat); \
+  check (gold.g_word[1].field_sat == gate.g_word[1].field_sat); \
   for (int f = 0; f < 5; f++) begin \
-    check (gold.field_data[f] == gate.field_data[f]); \
+    check (gold.g_word[0].field_data[f] == gate.g_word[0].field_data[f]); \
+    check (gold.g_word[1].field_data[f] == gate.g_word[1].field_data[f]); \
   end
 
 `define BANK_ALIKE(check, gold, gate) \
@@ -82,14 +84,13 @@
     check (gold.queue[i] == gate.queue[i]); \
   end \
   check (gold.issue_pair == gate.issue_pair); \
-  check (gold.in_run == gate.in_run); \
+  check (gold.source_q == gate.source_q); \
   check (gold.issued_q == gate.issued_q); \
   check (gold.entry_free == gate.entry_free); \
-  check (gold.zero_issued == gate.zero_issued); \
-  check ({gold.run_group, gold.run_last, gold.run_seq, gold.run_slot, gold.run_closing, gold.run_first, \
-           gold.run_k} == \
-          {gate.run_group, gate.run_last, gate.run_seq, gate.run_slot, gate.run_closing, gate.run_first, \
-           gate.run_k}); \
+  check ({gold.older_active, gold.older_group, gold.older_desc, gold.newer_active, gold.newer_group, \
+           gold.newer_desc} == \
+          {gate.older_active, gate.older_group, gate.older_desc, gate.newer_active, gate.newer_group, \
+           gate.newer_desc}); \
   check ({gold.iss_valid, gold.iss_token, gold.iss_pair, gold.iss_group, gold.iss_seq, gold.iss_slot, \
            gold.iss_closing, gold.iss_first, gold.iss_k, gold.iss_sat, gold.iss_x_re, gold.iss_x_im} == \
           {gate.iss_valid, gate.iss_token, gate.iss_pair, gate.iss_group, gate.iss_seq, gate.iss_slot, \
@@ -173,7 +174,7 @@
   for (genvar bank = 0; bank < 6; bank++) begin : name``_bank \
     box_pins_alike #( \
       .IN_BITS  (156 + 2 + 6 + 16 + 6), \
-      .OUT_BITS (40) \
+      .OUT_BITS (24 + 1 + 1 + 16 + 12) \
     ) u_pins ( \
       .gold_in  ({gold.word_valid[bank / 2], gold.word_high[bank / 2], gold.word_addr[bank / 2], \
                   gold.word_data[bank / 2], gold.word_seq[bank / 2], gold.word_count[bank / 2], \

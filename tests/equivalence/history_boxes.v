@@ -41,11 +41,11 @@ module hist_bank (
   output [23:0]          read_data,
   output                 read_sat,
   output                 full,
-  output [7:0]           commit_seq,
-  output [5:0]           commit_count
+  output [15:0]          commit_seq,     // by sequence parity
+  output [11:0]          commit_count
 );
 
-  (* anyseq *) wire [39:0] free;
+  (* anyseq *) wire [53:0] free;
 
   assign {read_data, read_sat, full, commit_seq, commit_count} = free;
 

@@ -20,7 +20,7 @@ module background_miter (
   // The packers take an entry only while it is valid, and the entry's data from an invalid cycle can
   // differ, so the three packers are part of the scope.
   logic        gold_entry_free;
-  logic        gold_zero_issued;
+  logic        gold_run_done;
   logic        gold_token_done;
   logic [15:0] gold_sat_count;
   logic        gold_ent_valid;
@@ -32,7 +32,7 @@ module background_miter (
   logic [5:0]  gold_ent_slot;
   logic        gold_ent_closing;
   logic        gate_entry_free;
-  logic        gate_zero_issued;
+  logic        gate_run_done;
   logic        gate_token_done;
   logic [15:0] gate_sat_count;
   logic        gate_ent_valid;
@@ -60,7 +60,7 @@ module background_miter (
     .sum_re        (sum_re),
     .sum_im        (sum_im),
     .entry_free    (gold_entry_free),
-    .zero_issued   (gold_zero_issued),
+    .run_done      (gold_run_done),
     .token_done    (gold_token_done),
     .sat_count     (gold_sat_count),
     .ent_valid     (gold_ent_valid),
@@ -89,7 +89,7 @@ module background_miter (
     .sum_re        (sum_re),
     .sum_im        (sum_im),
     .entry_free    (gate_entry_free),
-    .zero_issued   (gate_zero_issued),
+    .run_done      (gate_run_done),
     .token_done    (gate_token_done),
     .sat_count     (gate_sat_count),
     .ent_valid     (gate_ent_valid),
@@ -196,17 +196,17 @@ module background_miter (
     assert (gold.u_avg_ram.ce_q == gate.u_avg_ram.ce_q);
     assert (gold.u_avg_ram.we_q == gate.u_avg_ram.we_q);
     assert (gold.u_avg_ram.addr_q == gate.u_avg_ram.addr_q);
-    assert ({gold.wr_ptr, gold.rd_ptr, gold.count, gold.issue_pair, gold.in_run, gold.issued_q, gold.entry_free,
-             gold.zero_issued, gold.sat_count} ==
-            {gate.wr_ptr, gate.rd_ptr, gate.count, gate.issue_pair, gate.in_run, gate.issued_q, gate.entry_free,
-             gate.zero_issued, gate.sat_count});
+    assert ({gold.wr_ptr, gold.rd_ptr, gold.count, gold.issue_pair, gold.source_q, gold.issued_q, gold.entry_free,
+             gold.sat_count} ==
+            {gate.wr_ptr, gate.rd_ptr, gate.count, gate.issue_pair, gate.source_q, gate.issued_q, gate.entry_free,
+             gate.sat_count});
     for (int i = 0; i < 6; i++) begin
       assert (gold.queue[i] == gate.queue[i]);
     end
-    assert ({gold.run_group, gold.run_last, gold.run_seq, gold.run_slot, gold.run_closing, gold.run_first,
-             gold.run_k} ==
-            {gate.run_group, gate.run_last, gate.run_seq, gate.run_slot, gate.run_closing, gate.run_first,
-             gate.run_k});
+    assert ({gold.older_active, gold.older_group, gold.older_desc, gold.newer_active, gold.newer_group,
+             gold.newer_desc} ==
+            {gate.older_active, gate.older_group, gate.older_desc, gate.newer_active, gate.newer_group,
+             gate.newer_desc});
     assert ({gold.iss_valid, gold.iss_token, gold.iss_pair, gold.iss_group, gold.iss_seq, gold.iss_slot,
              gold.iss_closing, gold.iss_first, gold.iss_k, gold.iss_sat, gold.iss_x_re, gold.iss_x_im} ==
             {gate.iss_valid, gate.iss_token, gate.iss_pair, gate.iss_group, gate.iss_seq, gate.iss_slot,
@@ -227,6 +227,12 @@ module background_miter (
              gold.ent_closing} ==
             {gate.st4_valid, gate.st4_token, gate.st4_pair, gate.st4_group, gate.ent_seq, gate.ent_slot,
              gate.ent_closing});
+
+    // A packer keeps a word per sequence parity and shows only one of them on its port, so its words are
+    // stated here as well.
+    `PACKER_ALIKE(assert, g_pair[0].gold_packer, g_pair[0].gate_packer)
+    `PACKER_ALIKE(assert, g_pair[1].gold_packer, g_pair[1].gate_packer)
+    `PACKER_ALIKE(assert, g_pair[2].gold_packer, g_pair[2].gate_packer)
 
     // After the first reset cycle: a read request is the only use of the port in its cycle, its word is
     // captured by both copies, and everything computed from the word agrees wherever it is used.
@@ -260,7 +266,7 @@ module background_miter (
   // OUTPUTS OF THE SCOPE
   always_comb begin
     assert (gold_entry_free == gate_entry_free);
-    assert (gold_zero_issued == gate_zero_issued);
+    assert (gold_run_done == gate_run_done);
     assert (gold_token_done == gate_token_done);
     assert (gold_sat_count == gate_sat_count);
     assert (gold_word_valid == gate_word_valid);

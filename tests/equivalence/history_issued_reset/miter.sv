@@ -25,18 +25,18 @@ module history_miter (
 
   // HISTORY AND LANES, TWICE
   // hist_valid goes to the two Doppler lanes only, so they are part of the scope.
-  logic [1:0]       gold_hist_valid;
-  logic [1:0][23:0] gold_hist_data;
-  logic [1:0]       gold_hist_sat;
-  logic [5:0][7:0]  gold_commit_seq;
-  logic [5:0][5:0]  gold_commit_count;
-  logic             gold_lane_stall;
-  logic [1:0]       gate_hist_valid;
-  logic [1:0][23:0] gate_hist_data;
-  logic [1:0]       gate_hist_sat;
-  logic [5:0][7:0]  gate_commit_seq;
-  logic [5:0][5:0]  gate_commit_count;
-  logic             gate_lane_stall;
+  logic [1:0]           gold_hist_valid;
+  logic [1:0][23:0]     gold_hist_data;
+  logic [1:0]           gold_hist_sat;
+  logic [5:0][1:0][7:0] gold_commit_seq;
+  logic [5:0][1:0][5:0] gold_commit_count;
+  logic                 gold_lane_stall;
+  logic [1:0]           gate_hist_valid;
+  logic [1:0][23:0]     gate_hist_data;
+  logic [1:0]           gate_hist_sat;
+  logic [5:0][1:0][7:0] gate_commit_seq;
+  logic [5:0][1:0][5:0] gate_commit_count;
+  logic                 gate_lane_stall;
 
   history #(
     .LANES (2)

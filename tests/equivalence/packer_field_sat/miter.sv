@@ -70,16 +70,16 @@ module packer_miter (
     .word_count  (gate_word_count)
   );
 
-  logic [1:0][23:0] gold_read_data;
-  logic [1:0]       gold_read_sat;
-  logic [1:0]       gold_full;
-  logic [1:0][7:0]  gold_commit_seq;
-  logic [1:0][5:0]  gold_commit_count;
-  logic [1:0][23:0] gate_read_data;
-  logic [1:0]       gate_read_sat;
-  logic [1:0]       gate_full;
-  logic [1:0][7:0]  gate_commit_seq;
-  logic [1:0][5:0]  gate_commit_count;
+  logic [1:0][23:0]     gold_read_data;
+  logic [1:0]           gold_read_sat;
+  logic [1:0]           gold_full;
+  logic [1:0][1:0][7:0] gold_commit_seq;
+  logic [1:0][1:0][5:0] gold_commit_count;
+  logic [1:0][23:0]     gate_read_data;
+  logic [1:0]           gate_read_sat;
+  logic [1:0]           gate_full;
+  logic [1:0][1:0][7:0] gate_commit_seq;
+  logic [1:0][1:0][5:0] gate_commit_count;
 
   for (genvar half = 0; half < 2; half++) begin : g_bank
     hist_bank #(
@@ -160,16 +160,18 @@ module packer_miter (
   end
 
   // ENTRY ORDER
-  // A pair's entries come in group order, 0 to 63 in every packet, and the first entry after a core reset
-  // has group 0. An entry in a reset cycle is left free, since the background pipeline can still hold one
-  // at the edge where the reset acts. The engine is in reset at power-up.
-  logic [5:0] next_group;
+  // A pair's entries of one packet come in group order, 0 to 63, and the first entry of either sequence parity
+  // after a core reset has group 0. The entries of two consecutive packets can interleave, but packet M + 2
+  // starts only when M has made its last entry, so the order holds per parity. An entry in a reset cycle is
+  // left free, since the background pipeline can still hold one at the edge where the reset acts. The engine
+  // is in reset at power-up.
+  logic [1:0][5:0] next_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_group <= '0;
     end else if (ent_valid) begin
-      next_group <= ent_group + 6'd1;
+      next_group[ent_seq[0]] <= ent_group + 6'd1;
     end
   end
 
@@ -179,7 +181,7 @@ module packer_miter (
       assume (!rst_n);
     end
     if (ent_valid && rst_n) begin
-      assume (ent_group == next_group);
+      assume (ent_group == next_group[ent_seq[0]]);
     end
   end
 `endif

@@ -10,8 +10,8 @@ module scheduler_miter (
   input logic                 hop_confirmed,
   input logic                 hop_confirm,
   input logic                 hop_cancel,
-  input logic [5:0][7:0]      commit_seq,
-  input logic [5:0][5:0]      commit_count,
+  input logic [5:0][1:0][7:0] commit_seq,
+  input logic [5:0][1:0][5:0] commit_count,
   input logic                 lane_stall,
   input logic [1:0]           lane_room,
   input logic [1:0]           lane_busy
@@ -120,8 +120,9 @@ module scheduler_miter (
 
   // ONE PASS
   // For the counterexample the inputs are held to one pass: a confirmed hop pushed right after the reset,
-  // no stall, cancel or full lane, and every packet but the hop's last one already in the banks. Only the
-  // commit counts of that last packet are left free.
+  // no stall, cancel or full lane, and every packet but the hop's last one already in the banks. A bank
+  // keeps a commit per sequence parity, so the other parity's commit is that of the packet before, with all
+  // 32 groups written. Only the commit counts of the last packet are left free.
 `ifdef ONE_PASS
   logic       pushed = 1'b0;
   logic [7:0] pushed_seq;
@@ -144,7 +145,9 @@ module scheduler_miter (
     end
     if (pushed) begin
       for (int bank = 0; bank < 6; bank++) begin
-        assume (commit_seq[bank] == pushed_seq);
+        assume (commit_seq[bank][pushed_seq[0]] == pushed_seq);
+        assume (commit_seq[bank][!pushed_seq[0]] == pushed_seq - 8'd1);
+        assume (commit_count[bank][!pushed_seq[0]] == 6'd32);
       end
     end
   end

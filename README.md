@@ -142,12 +142,12 @@ row says otherwise.
   repeated (rtl-repeat-r14, and r16's two runs); the sign-off's patience is 8.
 - The DRC deck ran on 108 of the die's 540 windows on r16; the others were
   not checked.
-- Two of the five mutants that the bench leaves alive, lane 1's descriptor
-  count and the hop scheduler's c0_local load, are not equivalent to the
-  design: they delay a pass start by up to 7 cycles and some reads by about
-  4 cycles, which the specification does not bound, so no bench check can
-  fail them. The other three are proved equivalent (run proofs-r1 of
-  `make mutant-proofs`, scripts as committed in b60b7d5, runs/mutants.rst).
+- Two of the four mutants that the bench leaves alive on this branch's RTL,
+  lane 1's descriptor count and the hop scheduler's c0_local load, are not
+  equivalent to the design: they delay a pass start by up to 7 cycles and
+  some reads by about 4 cycles, which the specification does not bound, so no
+  bench check can fail them. The other two are proved equivalent (run
+  proofs-r2 of `make mutant-proofs` on 20d245e's RTL, runs/mutants.rst).
 - A probe outside the bench (not kept, on release 1.1's RTL, not repeated on
   this branch's), with packet N following a short
   packet N-1 within a few cycles, far below the rated 1,000-cycle spacing,
