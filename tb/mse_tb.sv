@@ -1388,14 +1388,7 @@ module mse_tb;
   end
 
   initial begin
-    for (int h = 0; h < 64; h++) begin
-      stall_by_hop[h] = 0;
-      hop_last_csi[h] = 0;
-      hop_closed[h] = 1'b0;
-      hop_first_spectrum[h] = 0;
-      hop_last_spectrum[h] = 0;
-      hop_seen[h] = 1'b0;
-    end
+    clear_hop_records();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
