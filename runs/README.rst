@@ -639,6 +639,46 @@ does not give yet.
      - \-
      - 25,627.9 at synthesis with the SRAMs
      - r17.rst
+   * - bench-20d245e
+     - 20d245e with b3b6a22's bench, ``signoff run --only lock,design,bench,coverage,mutants``, 4 jobs
+     - the earlier bench passes on the mended RTL: 11 of 11 runs, hop 3,168, latency 52, stall 0; mutants pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - port-faults.rst
+   * - gatesim-r17-synth
+     - 7bfe40a, ``signoff run --only gatesim -D run=r17``, 3 jobs
+     - r17's synthesis netlist: 12 of 12 runs pass from every start (446 s); the final netlist did not exist
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r17.rst
+   * - signoff-r17-partial
+     - 58e2250, ``signoff run -j 10 -D run=r17``
+     - design, size, bench, coverage, mutants pass; every check that reads 6_final.odb fails (none exists); record fails on latency 53 against 57; all listed in signoff/pending
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r17.rst
+   * - proofs-r2
+     - e15a3ca's tests/equivalence on 20d245e's RTL, ``make mutant-proofs``, 1 thread
+     - 14 of 14 tasks as expected, 65.7 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

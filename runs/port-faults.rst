@@ -63,6 +63,10 @@ on 7bfe40a (the RTL of 20d245e).
      - not run
      - 27 of 30, 19 of 20 in control logic
 
+The earlier bench (b3b6a22's) also passes on the mended RTL: run
+bench-20d245e gave 11 of 11 runs, hop 3,168, latency 52 and stall 0 at G = 16,
+and its mutants passed.
+
 The failing lines of bench-pre-7bfe40a:
 
 .. code-block:: text

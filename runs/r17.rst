@@ -48,6 +48,45 @@ Logs of build/r17/logs/asap7/mse/base.
        their windows, in 371, 499, 562 and 735 s of routing (r16's groups took
        88 to 421 s); stopped during group 4
 
+The tool's own lines of the two stops before the trunk stage:
+
+.. code-block:: text
+
+   3_5_place_dp.log (stock step, 20d245e):
+   Violation in u_spectrum_tx/u_reader/main_counted$_SDFFE_PP0P_
+   [INFO DPL-0312] Found 1 edge spacing violations and 1 padding violations.
+   [ERROR DPL-0033] detailed placement checks failed.
+   3_5_place_dp.log (flow/detail_place.tcl, 0abc21e):
+   [INFO DPL-0312] Found 0 edge spacing violations and 0 padding violations.
+   3_7_floorplan_check.log (0abc21e's check, then bc6a67d's):
+   MISS starting utilization               52.64% (25813 um2 of 49036 um2) (target 52% +-0.5)
+   PASS starting utilization               52.64% (25813 um2 of 49036 um2) (target 51.5% to 53%)
+
+Sign-off of what exists
+-----------------------
+
+``signoff run signoff/mse.toml -j 10 -D run=r17 --out
+build/signoff-r17-partial`` on 58e2250's checkout (run signoff-r17-partial)
+judged r17's synthesis netlist and the sources, and failed every check that
+reads the routed database:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 18 s
+   PASS  size         2 of 2 items passed, 40 s
+   PASS  bench        16 of 16 items passed, 57 s
+   PASS  coverage     3 of 3 items passed, 64 s
+   ERROR gatesim      12 of 13 items passed, 321 s
+           error final/build: files.odb: there is no file build/r17/results/asap7/mse/base/6_final.odb
+   PASS  mutants      2 of 2 items passed, 404 s
+   FAIL  record       4 of 6 items passed, 0 s
+           fail bench_latency_cycles: 53, recorded as 57 (within 1.14)
+   figures: bench_hop_cycles=3176 bench_latency_cycles=53 bench_input_stall_cycles=0 synth_cells=1.2145e+05
+
+Each of these misses has a row in signoff/pending until a routed run of this
+RTL is signed off. The latency row stays until the record is taken again
+with ``--record`` on a full sign-off.
+
 What the run shows
 ------------------
 

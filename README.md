@@ -25,10 +25,14 @@ a long one waited behind that packet's zero run at G = 32 and 64, a
 configuration beat was taken while the previous status beat was pending, and
 a status beat that left at the edge of a fabric reset was sent again. The
 bench passes on it with the three bench figures met at every G
-(bench-7bfe40a). **This RTL is not laid out yet.** Its first layout, r17,
-reached global route and was stopped in the trunk stage (runs/r17.rst), so
-it has no routed database and no sign-off. Every layout figure below is
-release 1.1's, which is of the earlier RTL and has the three faults.
+(bench-7bfe40a). **This RTL is not laid out yet.** Its first layout, r17
+(commit 20d245e), reached global route and was stopped in the trunk stage
+(runs/r17.rst), so it has no routed database and no sign-off. Every layout figure below is
+release 1.1's, which is of the earlier RTL and has the three faults. A
+sign-off of what r17 has (signoff-r17-partial, 58e2250) passes design, size,
+bench, coverage and mutants, and fails every check that reads the routed
+database, and the record's latency (53 against the recorded 57); each of
+these misses has a row in signoff/pending.
 
 Release 1.1 is run r16 (commit b4fc87f) is a `make signoff` from an empty build folder in
 a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
@@ -107,12 +111,14 @@ row says otherwise.
 
 ## Open items
 
-- This branch's RTL (20d245e) has no layout. Run r17 reached global route
+- This branch's RTL (20d245e) has no layout. Run r17 (20d245e, continued at
+  0abc21e's flow) reached global route
   (estimated sinks 299.2 to 366.1 ps, +0.5 ps setup on the estimate) and was
   stopped in the trunk stage, whose groups ran up to 1.7 times as long as
   r16's (runs/r17.rst). Release 1.1's layout and views keep the three port
   faults. The mended RTL starts at 52.64% utilization in the frozen outline
-  (52.0% at freeze), within the floorplan check's bound of 53%.
+  (52.0% at freeze) on r17's first synthesis, within the floorplan check's
+  bound of 53%.
 - The workload run is now about 290,000 core cycles, a quarter of them short
   fill packets, and the sign-off takes power from the whole run, so a power
   figure on this bench averages over a lighter load than r16's 89.1 mW did.
