@@ -160,11 +160,10 @@ module packer_miter (
   end
 
   // ENTRY ORDER
-  // A pair's entries of one packet come in group order, 0 to 63, and the first entry of either sequence parity
-  // after a core reset has group 0. The entries of two consecutive packets can interleave, but packet M + 2
-  // starts only when M has made its last entry, so the order holds per parity. An entry in a reset cycle is
-  // left free, since the background pipeline can still hold one at the edge where the reset acts. The engine
-  // is in reset at power-up.
+  // A pair's entries of one sequence parity come in group order, 0 to 63, and the first entry of either
+  // parity after a core reset has group 0. Task ordered of the entry_order proof proves this at the front
+  // end's entry port, which drives the packers. An entry in a reset cycle is left free, since the background
+  // pipeline can still hold one at the edge where the reset acts. The engine is in reset at power-up.
   logic [1:0][5:0] next_group;
 
   always_ff @(posedge clk) begin
