@@ -679,6 +679,16 @@ does not give yet.
      - \-
      - \-
      - mutants.rst
+   * - proofs-entry-order
+     - 3222811 (20d245e's RTL), ``make mutant-proofs MUTANT_PROOFS=entry_order``, 1 thread
+     - the packers' entry order proved by induction on front_end; 4 of 4 tasks as expected, 4.2 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

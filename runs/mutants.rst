@@ -264,11 +264,99 @@ flag, the scheduler unchanged) passed, and every control mutant failed at the
 step and for the reason given above, for example mutant 104 at step 71 on
 rd_en.
 
-- The packer harness's per-parity order assumption is taken from the
-  background's issue rule (packet M + 2 starts in a bank only after M's zero
-  run has ended). The bench checks that order through every spectrum, but no
-  proof does.
 - The draw of bench-7bfe40a on 20d245e leaves four survivors, 27 of 30 and
   19 of 20 caught: the issued reset and the read capture, proved equivalent
   here, and lane 1's descriptor count and mutant 104, which stay survivors
   for the reasons above.
+
+The entry order (proofs-entry-order)
+------------------------------------
+
+The packer harness assumes that a pair's entries of one sequence parity come
+in group order, 0 to 63, and that the first entry of either parity after a
+core reset has group 0. Until this run that rested on the background's issue
+rule and on the bench. It is now proved in tests/equivalence/entry_order on
+front_end, whose entry port drives the three packers directly: csi_rx,
+mse_control, the three conj_lane units, the background and its SRAM wrapper,
+all unchanged. Every input but the clock is free, including the CSI port,
+hold_n apart from rst_n and the inputs from the hop scheduler and the status
+path. scan_en is 0 and the background SRAM is the free-word box of the other
+proofs. The harness asserts the order for all three pairs and that ent_pair
+is never 3.
+
+The order is not inductive on its own, because a zero run spans up to 63
+groups. ABC's PDR on the bare property ran out of its 1,800 s, and SMTBMC's
+k-induction, set to depth 40, was stopped undecided. The harness therefore
+also asserts invariants on internal registers:
+
+- at most one entry of a pair is in the background pipeline, and it is the
+  next one of its pair and parity
+- within a group, the pairs below issue_pair are one group ahead, and an
+  issue in progress has a live source (a head close in progress is below the
+  older run's group, and the newer run is never above the older one)
+- the close queue's pointers agree with its count, and the control unit's
+  entry count equals the queue, the close pipe and a pending release
+- a walk over every close still pending, in issue order (older and newer zero
+  runs, the queue from its head, the close pipe, the open packet), in which
+  packets alternate in parity, each continues from the last group, and the
+  first pending close of a parity is the next one the background issues for
+  that parity
+
+Task ordered checks one cycle from any state that meets all of these and the
+entry order, or from any state with rst_n low. That is the induction step of
+a proof of depth one, and the power-up reset is its base. It runs as a
+two-step check on ABC's BMC. SMTBMC with yices did not finish the induction
+with these invariants in the time we gave it (30 minutes at depth 2, and 4
+minutes at depth 1 with the group sums cut to free values), and PDR with the
+invariants was stopped at frame 25 after 3 minutes.
+
+Both mutants are single edits of the background:
+
+- newer_ignored: the queue head no longer waits for the newer zero run
+  (``head.token || newer_active`` becomes ``head.token``), so packet M + 2
+  can start before M's run ends
+- run_kept: older_active loses its reset, so a zero run survives a core
+  reset
+
+Run proofs-entry-order (``make mutant-proofs MUTANT_PROOFS=entry_order`` on
+3222811, whose RTL is 20d245e's, one thread, 4 min 15 s, the machine shared
+with a layout run) ended all four tasks as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - task
+     - design
+     - check
+     - result
+   * - ordered
+     - as is
+     - induction step, two steps on abc bmc3
+     - PASS, 214.5 s
+   * - newer_step
+     - newer_ignored
+     - the same induction step
+     - FAIL at step 1 (pipeline and issue invariants), 13.9 s
+   * - newer_ignored
+     - newer_ignored
+     - entry order from the power-up reset, abc bmc3 to depth 48
+     - FAIL at step 31, 15.9 s
+   * - run_kept
+     - run_kept
+     - entry order from the power-up reset, abc bmc3 to depth 12
+     - FAIL at step 6, 9.9 s
+
+In newer_ignored's trace a configuration beat sets G = 8, two one-beat
+packets (0 and 1) leave two zero runs open, and eight tones of packet 2 close
+its group 0. The mutant issues that close past both runs, and at step 31
+pair 0's entry of group 0 of packet 2 arrives while packet 0's run is at
+group 1. In run_kept's trace the stale run goes on after a reset at step 0,
+and pair 0's first entry (step 6) has group 1.
+
+- The proof is a safety property. It says nothing about whether every entry
+  arrives, so a background that stalled for ever would pass. The bench's
+  model comparison covers that.
+- The wiring from front_end's entry port to the packers, with the same core
+  reset, is read from mse and history, not proved.
+- packer_field_sat was not run again. Only the comment on its order
+  assumption changed, which now names task ordered.
