@@ -354,8 +354,9 @@ group 1. In run_kept's trace the stale run goes on after a reset at step 0,
 and pair 0's first entry (step 6) has group 1.
 
 - The proof is a safety property. It says nothing about whether every entry
-  arrives, so a background that stalled for ever would pass. The bench's
-  model comparison covers that.
+  arrives, so a background that stalled for ever would pass. The bench
+  compares every spectrum of its own cases with the model, so a lost entry
+  there fails it, but no proof covers liveness.
 - The wiring from front_end's entry port to the packers, with the same core
   reset, is read from mse and history, not proved.
 - packer_field_sat was not run again. Only the comment on its order
