@@ -630,14 +630,24 @@ does not give yet.
      - \-
      - port-faults.rst
    * - r17
-     - 20d245e, ``make signoff FLOW_RUN=r17 FLOW_THREADS=12`` in a fresh clone; continued at 0abc21e after DPL-0033 in the stock detailed placement
-     - global route; stopped by hand in the trunk stage (4 of 30 groups routed)
-     - +0.5 (flow's estimate)
+     - 20d245e, ``make signoff FLOW_RUN=r17 FLOW_THREADS=12`` in a fresh clone; continued at 0abc21e after DPL-0033 in the stock detailed placement; stopped in the trunk stage and continued after group 3 at 5a7a4a5 (no flow file changed), then ``make final``
+     - final database; own checks (yield counts 0) in the clone; sign-off in r17-signoff
+     - +12.1 (ECO's extraction)
+     - \-
+     - +0.9 (ECO's extraction)
+     - \-
+     - 0 router violations
+     - 28,652 design area with the SRAMs (6_report)
+     - r17.rst
+   * - r17-signoff
+     - abcd09c with signoff/pending emptied, ``signoff run signoff/mse.toml -j 10 -D run=r17 --record`` on r17's build, beside the own checks
+     - SIGNOFF FAIL: 25 passed; lvs and routing fail on one M2 short, rtl on 168 registers
+     - met (slack 36 of 36)
      - 0
-     - +9.5 (flow's estimate)
+     - met
      - \-
+     - drc pass; 1 short (routing, lvs)
      - \-
-     - 25,627.9 at synthesis with the SRAMs
      - r17.rst
    * - bench-20d245e
      - 20d245e with b3b6a22's bench, ``signoff run --only lock,design,bench,coverage,mutants``, 4 jobs

@@ -25,14 +25,22 @@ a long one waited behind that packet's zero run at G = 32 and 64, a
 configuration beat was taken while the previous status beat was pending, and
 a status beat that left at the edge of a fabric reset was sent again. The
 bench passes on it with the three bench figures met at every G
-(bench-7bfe40a). **This RTL is not laid out yet.** Its first layout, r17
-(commit 20d245e), reached global route and was stopped in the trunk stage
-(runs/r17.rst), so it has no routed database and no sign-off. Every layout figure below is
-release 1.1's, which is of the earlier RTL and has the three faults. A
-sign-off of what r17 has (signoff-r17-partial, 58e2250) passes design, size,
-bench, coverage and mutants, and fails every check that reads the routed
-database, and the record's latency (53 against the recorded 57); each of
-these misses has a row in signoff/pending.
+(bench-7bfe40a). Its layout is run r17 (commit 20d245e, with 0abc21e's
+detailed placement), a `make signoff FLOW_RUN=r17 FLOW_THREADS=12` in a fresh
+clone that was stopped once in the trunk stage and went on from its kept
+groups (runs/r17.rst). Its final
+database has 0 router violations and all three yield-rule counts at zero (0
+shapes on reserved M6 and M7 tracks, 0 unpadded cells of 35,167, 0 trunk
+wires below M6 on 744 trunk nets), its 16 scan chains shift, and its clock
+report meets every limit (insertion delay 343.0 ps, skew 68.7 ps, SLVT share
+25.3%). **It is not signed off.** Its sign-off (r17-signoff, taken with
+`--record`) fails LVS on one short between `clknet_leaf_32_core_clk` and a
+net of lane 0's stage 4 (`g_lane[0].u_lane/g_stage[4].u_stage/_1210_`),
+which neither the router nor the flow's checks reported; it also fails the RTL match on 168 registers, not yet diagnosed, and passes the other 25 checks, setup and hold among them. The
+four-state own check cannot run on this RTL, because Icarus does not parse
+the named assignment pattern at rtl/background.sv line 173. Both misses stand
+in signoff/pending. The layout figures in the table below are still release
+1.1's (r16), which is of the earlier RTL and has the three port faults.
 
 Release 1.1 is run r16 (commit b4fc87f) is a `make signoff` from an empty build folder in
 a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
@@ -111,14 +119,25 @@ row says otherwise.
 
 ## Open items
 
-- This branch's RTL (20d245e) has no layout. Run r17 (20d245e, continued at
-  0abc21e's flow) reached global route
-  (estimated sinks 299.2 to 366.1 ps, +0.5 ps setup on the estimate) and was
-  stopped in the trunk stage, whose groups ran up to 1.7 times as long as
-  r16's (runs/r17.rst). Release 1.1's layout and views keep the three port
-  faults. The mended RTL starts at 52.64% utilization in the frozen outline
-  (52.0% at freeze) on r17's first synthesis, within the floorplan check's
-  bound of 53%.
+- r17, the layout of this branch's RTL (20d245e), fails the sign-off's LVS
+  on one short between `clknet_leaf_32_core_clk` and
+  `g_lane[0].u_lane/g_stage[4].u_stage/_1210_` (r17-signoff). The short was
+  not located or mended in this session; the next step is to find it in the
+  final database and route the two nets again by an ECO stage. Release 1.1's
+  layout and views keep the three port faults, and no release of this RTL
+  is made yet, so the views and integration notes still describe r16.
+- The four-state own check cannot run on 20d245e's RTL: Icarus stops at the
+  named assignment pattern of rtl/background.sv line 173 (syntax error). The
+  check's simulator, not the design, is what fails, and it has not been
+  run on this RTL.
+- The stages after global route took about 6 h on r17 at 12 threads (trunk
+  stage about 3 h 20 min in all, detailed route 58 min, ECO route 24 min),
+  against 3 h 30 min on r16 at 8 threads (trunk 2 h 16 min, detailed route
+  28 min, ECO route 10 min). The cause was not
+  traced (runs/r17.rst).
+- The mended RTL starts at 52.64% utilization in the frozen outline (52.0%
+  at freeze) on r17's first synthesis, within the floorplan check's bound of
+  53%.
 - The workload run is now about 290,000 core cycles, a quarter of them short
   fill packets, and the sign-off takes power from the whole run, so a power
   figure on this bench averages over a lighter load than r16's 89.1 mW did.
