@@ -642,9 +642,9 @@ does not give yet.
    * - r17-signoff
      - abcd09c with signoff/pending emptied, ``signoff run signoff/mse.toml -j 10 -D run=r17 --record`` on r17's build, beside the own checks
      - SIGNOFF FAIL: 25 passed; lvs and routing fail on one M2 short, rtl on 168 registers
-     - met (slack 36 of 36)
+     - +12.1
      - 0
-     - met
+     - +0.9
      - \-
      - drc pass; 1 short (routing, lvs)
      - \-

@@ -77,8 +77,8 @@ Logs of build/r17/logs/asap7/mse/base.
      - 6_final.odb and GDS at 07:23 UTC on the second day; design area
        28,652 um2 with the SRAMs, 58% utilization (6_report.log)
 
-The stages after global route ran in the second day's session from 02:13 to
-07:23 UTC, of which the trunk stage took 2 h 43 min, the detailed route
+On the second day the stages after global route ran from 02:13 to 07:23 UTC.
+Of that time the trunk stage took 2 h 43 min, the detailed route
 58 min and the ECO's route 24 min, against 28 and 10 min on r16 at 8
 threads. The cause of the longer routing was not traced. Each router
 iteration on this run swept the whole die (iterations 0 and 1 of the
@@ -107,7 +107,8 @@ The scan chains hold 21,299 registers (chains 0 to 14 of 1,387 each, chain
 15 of 494). The four-state check did not run: Icarus stops at line 173 of
 rtl/background.sv (``syntax error``, ``Syntax error in continuous
 assignment``), the named assignment pattern that builds head_desc, which the
-port-fault mend added. The design's own simulators and the sign-off read it.
+port-fault mend added. Verilator and Yosys's read_slang, which the bench and the sign-off use,
+read it.
 The clock report meets the limits and the specification's design targets of
 70 ps skew (68.7 ps); the insertion delay is 8.0 ps over the 335 ps design
 target.
@@ -117,30 +118,75 @@ Sign-off
 
 ``signoff run signoff/mse.toml -j 10 -D run=r17 --record --out
 build/signoff-r17`` (run r17-signoff) ran from the project's checkout at
-abcd09c, with signoff/pending emptied, on r17's build:
+abcd09c, with signoff/pending emptied, on r17's build, in 3,594 s. lock,
+design, size, placement, structure, bench, coverage, crossings, equiv,
+mutants, grid, macros, gatesim (24 of 24, final netlist included),
+electrical, parasitics, slack (36 of 36), corners, power, ir, drc,
+exceptions, constrained, clocks, sdc and goals passed. The tool's lines of
+the three failures and the verdict:
 
 .. code-block:: text
 
-   PASS  lock, design, size, placement, structure, bench, coverage, crossings, equiv,
-         mutants, grid, macros, gatesim (24 of 24), electrical, parasitics, slack (36 of 36),
-         corners, power, ir, drc, exceptions, constrained, clocks, sdc, goals
    FAIL  lvs          6 of 7 items passed, 1023 s
            fail shorts: 1 shorts: clknet_leaf_32_core_clk to g_lane[0].u_lane/g_stage[4].u_stage/_1210_
    FAIL  rtl          5 of 6 items passed, 2077 s
-           fail registers: 168 of 21726 registers' next states differ from the RTL: u_front_end.u_background.count[0], ...
+           fail registers: 168 of 21726 registers' next states differ from the RTL: u_front_end.u_background.count[0], u_front_end.u_background.count[1], u_front_end.u_background.count[2], u_front_end.u_background.entry_free, u_front_end.u_background.iss_closing and 163 more
    FAIL  routing      4 of 6 items passed, 3594 s
-           fail rules/Short/M2: 1 ... clknet_leaf_32_core_clk and g_lane[0].u_lane/g_stage[4].u_stage/_1210_ at 268.529 34.209 um
+           fail rules/Short/M2: 1 in .../signoff-r17/routing/violations.txt: clknet_leaf_32_core_clk and g_lane[0].u_lane/g_stage[4].u_stage/_1210_ at 268.529 34.209 um
+           fail shorts: 1 shorts: clknet_leaf_32_core_clk to g_lane[0].u_lane/g_stage[4].u_stage/_1210_ on M2 at 268.522 34.209 um
    SIGNOFF FAIL mse (not signed off): 25 passed; failed: rtl, routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 LVS finds one short between the clock leaf net ``clknet_leaf_32_core_clk``
 and ``g_lane[0].u_lane/g_stage[4].u_stage/_1210_``. The detailed route, the
 ECO route and the trunk check reported 0 violations, so the router's own
-check does not see it. The routing check places it on M2 at 268.522, 34.209 um. The next step is
-to find the shape in the final database, route the two nets again in an ECO
-stage on the routed database, and run the sign-off again.
+check does not see it. The routing check places it on M2 at 268.522,
+34.209 um. Its cause was not traced. The next step is to read the two nets'
+shapes there in the final database, route them again in an ECO stage on the
+routed database, and run the sign-off again.
+
+Figures from its report.json, against r16's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r16
+     - r17
+   * - setup slack, slow corner
+     - +11.3 ps
+     - +12.1 ps
+   * - hold slack, fast corner
+     - +3.2 ps
+     - +0.9 ps
+   * - port-register skew, core_clk slow
+     - 21.3 ps
+     - 20.5 ps
+   * - clock-pin slew, typical corner
+     - 45.8 ps
+     - 44.6 ps
+   * - IR drop
+     - 1.00% (6.99 mV)
+     - 1.00% (6.98 mV)
+   * - power on the workload
+     - 89.1 mW
+     - 88.8 mW (a longer, lighter workload)
+   * - placed cells, cell area, utilization
+     - 129,835; 19,013.3 um2; 57.7%
+     - 131,818; 19,359.0 um2; 58.4%
+   * - wire length
+     - 637,766 um
+     - 661,216 um, of which M6 56,434 um and M7 9,050 um
+   * - DRC deck
+     - 0 judged markers
+     - 0 judged markers (36,926 stock markers, not judged)
 
 The RTL match fails on 168 registers (the background's count, entry_free,
 iss_closing and others), which the equivalence check (6 of 6) passes. The
-cause was not diagnosed in this session. The record was not taken again,
-because the sign-off failed, and runs/signoff.csv still holds r16's figures.
-Each miss has a row in signoff/pending.
+cause was not diagnosed in this session. With ``--record`` the record check
+is not applicable and the run writes runs/signoff.csv. That file was put
+back to r16's figures, because a failed sign-off is not recorded. Each miss
+has a row in signoff/pending, and so has the record check, which no run
+has judged on r17.
+
+The layout picture of r17's final database is runs/r17/layout.png
+(``make image FLOW_RUN=r17`` on e84ff7b).

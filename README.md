@@ -33,14 +33,23 @@ database has 0 router violations and all three yield-rule counts at zero (0
 shapes on reserved M6 and M7 tracks, 0 unpadded cells of 35,167, 0 trunk
 wires below M6 on 744 trunk nets), its 16 scan chains shift, and its clock
 report meets every limit (insertion delay 343.0 ps, skew 68.7 ps, SLVT share
-25.3%). **It is not signed off.** Its sign-off (r17-signoff, taken with
-`--record`) fails LVS on one short between `clknet_leaf_32_core_clk` and a
-net of lane 0's stage 4 (`g_lane[0].u_lane/g_stage[4].u_stage/_1210_`),
-which neither the router nor the flow's checks reported; it also fails the RTL match on 168 registers, not yet diagnosed, and passes the other 25 checks, setup and hold among them. The
-four-state own check cannot run on this RTL, because Icarus does not parse
-the named assignment pattern at rtl/background.sv line 173. Both misses stand
-in signoff/pending. The layout figures in the table below are still release
-1.1's (r16), which is of the earlier RTL and has the three port faults.
+25.3%), all from `make -k checks FLOW_RUN=r17` with 5a7a4a5's scripts.
+**It is not signed off.** Its sign-off (r17-signoff, `signoff run -D
+run=r17 --record` on abcd09c) passes 25 checks, setup (+12.1 ps) and hold
+(+0.9 ps) among them, and fails three. LVS and routing fail on one M2 short
+between `clknet_leaf_32_core_clk` and a net of lane 0's stage 4
+(`g_lane[0].u_lane/g_stage[4].u_stage/_1210_`), which the router did not
+report. The RTL match fails on 168 registers of the background unit, which
+is not diagnosed. The four-state own check cannot run on this RTL, because
+Icarus does not parse the named assignment pattern at rtl/background.sv
+line 173. These misses, and the record, which no run has judged on r17,
+stand in signoff/pending. Closed on r17: routing to 0 router violations,
+the yield rules, scan shift, the clock report's limits, setup, hold, DRC,
+IR drop and the gate-level runs of the final netlist. Open: the short, the
+RTL match, the four-state check, the record, and a release of this RTL.
+The layout figures in the table below are still release 1.1's (r16,
+b4fc87f), which is of the earlier RTL and has the three port faults;
+r17's are in runs/r17.rst, with its picture runs/r17/layout.png.
 
 Release 1.1 is run r16 (commit b4fc87f) is a `make signoff` from an empty build folder in
 a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
@@ -121,15 +130,17 @@ row says otherwise.
 
 - r17, the layout of this branch's RTL (20d245e), fails the sign-off's LVS
   on one short between `clknet_leaf_32_core_clk` and
-  `g_lane[0].u_lane/g_stage[4].u_stage/_1210_` (r17-signoff). The short was
-  not located or mended in this session; the next step is to find it in the
-  final database and route the two nets again by an ECO stage. Release 1.1's
+  `g_lane[0].u_lane/g_stage[4].u_stage/_1210_` on M2 at 268.522, 34.209 um
+  (r17-signoff, abcd09c). Its cause was not traced and it is not mended; the
+  next step is to route the two nets again by an ECO stage. The same run
+  fails the RTL match on 168 registers of the background unit, which is not
+  diagnosed. Release 1.1's
   layout and views keep the three port faults, and no release of this RTL
   is made yet, so the views and integration notes still describe r16.
 - The four-state own check cannot run on 20d245e's RTL: Icarus stops at the
   named assignment pattern of rtl/background.sv line 173 (syntax error). The
   check's simulator, not the design, is what fails, and it has not been
-  run on this RTL.
+  run on this RTL (make -k checks FLOW_RUN=r17, 5a7a4a5's scripts).
 - The stages after global route took about 6 h on r17 at 12 threads (trunk
   stage about 3 h 20 min in all, detailed route 58 min, ECO route 24 min),
   against 3 h 30 min on r16 at 8 threads (trunk 2 h 16 min, detailed route
