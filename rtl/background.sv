@@ -4,6 +4,8 @@ module background (
   input  logic               rst_n,
   input  logic               test_enable,
 
+  input  logic               end_waiting,     // a packet end waits at the port for the older run
+
   input  logic               close_valid,
   input  logic               close_token,
   input  logic               close_run,
@@ -143,6 +145,9 @@ module background (
   logic         issued_q;
   logic         write_now;
   logic         mid_group;
+  // Kept in its two-bit code: re-encoded by synthesis, the register would have no
+  // counterpart in the RTL for the register-by-register match of the netlist.
+  (* fsm_encoding = "none" *)
   source_t      source_q;
   logic         head_ok;
   logic         newer_ok;
@@ -170,7 +175,11 @@ module background (
   logic         st4_token;
 
   assign head      = queue[rd_ptr];
-  assign head_desc = '{seq: head.seq, slot: head.slot, closing: head.closing, first: head.first, k: head.k};
+  assign head_desc.seq     = head.seq;
+  assign head_desc.slot    = head.slot;
+  assign head_desc.closing = head.closing;
+  assign head_desc.first   = head.first;
+  assign head_desc.k       = head.k;
   assign write_now = st4_valid && !st4_token;
   assign mid_group = issue_pair != 2'd0;
 
@@ -187,9 +196,9 @@ module background (
     end
   end
 
-  // A waiting head entry puts the older run first, so that it ends and the entry can
-  // go past the newer one.
-  assign newer_ok   = newer_active && newer_group < older_group && count == 3'd0;
+  // A waiting head entry, or a packet end that waits at the port until a run ends,
+  // puts the older run first, so that it ends and the entry can go past the newer one.
+  assign newer_ok   = newer_active && newer_group < older_group && count == 3'd0 && !end_waiting;
   assign sel_head   = mid_group ? (source_q == SRC_HEAD) : head_ok;
   assign sel_newer  = mid_group ? (source_q == SRC_NEWER) : (!head_ok && newer_ok);
   assign sel_older  = mid_group ? (source_q == SRC_OLDER) : (!head_ok && !newer_ok && older_active);
@@ -231,7 +240,13 @@ module background (
       if (issue_read) begin
         issue_pair <= last_pair ? 2'd0 : issue_pair + 2'd1;
         if (!mid_group) begin
-          source_q <= sel_newer ? SRC_NEWER : (sel_older ? SRC_OLDER : SRC_HEAD);
+          if (sel_newer) begin
+            source_q <= SRC_NEWER;
+          end else if (sel_older) begin
+            source_q <= SRC_OLDER;
+          end else begin
+            source_q <= SRC_HEAD;
+          end
         end
       end
       if (run_done) begin

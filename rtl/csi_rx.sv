@@ -19,6 +19,7 @@ module csi_rx (
   input  logic         beat_take,
 
   input  logic         run_hold,              // two zero runs are open
+  output logic         end_waiting,           // a packet end waited at the port on run_hold last cycle
   input  logic         config_hold,           // a status beat is pending or its token is on its way
   input  logic         hops_pending,
   input  logic [7:0]   oldest_seq
@@ -114,6 +115,18 @@ module csi_rx (
                      && !(s_csi_tuser && config_wait)
                      && !(port_first && first_hold);
   assign accept       = s_csi_tvalid && s_csi_tready;
+
+  // A packet end held by the two open runs is told to the background, which then
+  // lets the older run go first, so that the wait is one run at most. It is
+  // registered to keep the input ports' paths short; a group issued in the cycle of
+  // the lag adds one group (six port cycles) to the wait at most.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_waiting <= 1'b0;
+    end else begin
+      end_waiting <= s_csi_tvalid && port_ends && run_hold;
+    end
+  end
 
   // DECODE
   assign port_beat = {port_ends,

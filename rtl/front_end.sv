@@ -49,6 +49,7 @@ module front_end (
   logic         beat_config_reserved;
   logic         beat_take;
   logic         run_hold;
+  logic         end_waiting;
   logic         config_hold;
 
   csi_rx u_csi_rx (
@@ -68,6 +69,7 @@ module front_end (
     .beat_config_reserved (beat_config_reserved),
     .beat_take            (beat_take),
     .run_hold             (run_hold),
+    .end_waiting          (end_waiting),
     .config_hold          (config_hold),
     .hops_pending         (hops_pending),
     .oldest_seq           (oldest_seq)
@@ -192,6 +194,7 @@ module front_end (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
+    .end_waiting    (end_waiting),
     .close_valid    (close_valid),
     .close_token    (close_token),
     .close_run      (close_run),
