@@ -298,8 +298,10 @@ cycles at G = 32, 48 groups and 288 port cycles at G = 64) ends long before the
 next packet does, and the closes of a short final packet go ahead of it. No beat
 waits, and the hop's first entries are written at once. A packet end waits only
 while two zero runs are open (rule 3), which bounds the backlog at two runs
-(126 groups, 756 port cycles). One-beat packets back to back are held at their
-tlast until the older of the two runs ends.
+(126 groups, 756 port cycles). While a packet end waits, the newer run waits
+too, so the older run is served alone. One-beat packets back to back are
+therefore held at their tlast until the older run ends, at most one run (384
+port cycles) plus the few cycles from the background to the port.
 
 The lanes arm for the hop that will close at packet N once they are free and
 packet N-1 has begun, provided N is known to close a hop with spectra. Every read

@@ -190,3 +190,36 @@ has judged on r17.
 
 The layout picture of r17's final database is runs/r17/layout.png
 (``make image FLOW_RUN=r17`` on e84ff7b).
+
+Diagnosis after the run
+-----------------------
+
+The three misses were read on r17's databases after the sign-off. r17 is not
+carried further, because the next RTL change (a packet end waiting at the
+port now holds the newer zero run, 0d0af14) needs a new layout anyway.
+
+- **Short.** In 6_final.odb, and already in 5_2_route.odb, the trunk net
+  ``clknet_leaf_32_core_clk`` (wire type FIXED, from the trunk stage) has an
+  M2 segment from 268.173 to 268.713 um at y = 34.209 um, from the pin of
+  ``g_lane[0].u_lane/g_stage[4].u_stage/g_slot[*].u_slot_gate/u_icg`` to its
+  via up to M3. The signal net ``_1210_`` reaches its M1 pin at 268.533 um
+  through a VIA12 and VIA23 stack whose M2 pad lies on the same track, inside
+  that segment. The trunk stage routes with the pins of other nets taken off
+  the route, so the M2 track over that pin was free when the trunk was
+  routed, and the detailed route then put the pin's access via on it
+  without reporting a violation. Why the router's own check misses a short
+  against FIXED wiring was not traced.
+- **RTL match.** Synthesis extracted ``u_background.source_q`` (a two-bit
+  enum register, three states) as a state machine and re-encoded it in three
+  bits, so ``source_q[1]`` had no counterpart in the netlist and
+  ``source_q[2]`` no counterpart in the RTL. Every register whose next
+  state depends on it was reported as different. The equivalence check,
+  which does not match registers by name, passed. A synthesis of the
+  background unit alone with Yosys showed the extraction ("Found FSM state
+  register background.source_q", then recoding with the auto encoding), and
+  none with ``fsm_encoding = "none"`` on the register, which 0d0af14 adds.
+- **Four-state.** Icarus rejects the named assignment pattern that built
+  ``head_desc`` and, once that is written per field, the enum ternary that
+  set ``source_q`` ("This assignment requires an explicit cast"). 0d0af14
+  writes both in plain form, and ``make four-state`` on it passes (all
+  control outputs known).
