@@ -70,7 +70,7 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=reset_sweep",
-      "+test=stall",
+      "+test=stall +then=short_ends",
       "+test=status_beats"
     ],
     "timescale": "1ns/1ps"

@@ -13,6 +13,11 @@ module mse_tb;
   localparam int LATENCY_LIMIT = 60;
   localparam int HOP_LIMIT = 3200;
   localparam int PACE_LIMIT = 64;           // one group time at G = 64
+  localparam int RUN_CYCLES = 384;          // 64 groups of three stream updates, one read and one write each
+  // A run's end reaches the port through the background's update of its last
+  // stream (6 cycles in the latency budget), then mse_control's run counter
+  // and csi_rx's ready, one register each.
+  localparam int END_WAIT_LIMIT = RUN_CYCLES + 8;
 
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
@@ -60,6 +65,7 @@ module mse_tb;
 
   // RUN CONTROL
   string test_name = "workload";
+  string then_name = "";
   int seed = 1;
   int errors = 0;
   longint watchdog_cycles = 200000;
@@ -257,6 +263,37 @@ module mse_tb;
       hop_closed[closed % 64] = 1'b1;
     end
   endfunction
+
+  // PACKET END WAITS
+  // A beat that ends a packet (tlast, or a configuration beat inside a CSI
+  // packet) is timed from the first edge that sees it offered to the edge that
+  // takes it. The port is sampled at the falling edge, as above.
+  bit port_held = 1'b0;
+  bit end_offered = 1'b0;
+  longint end_offer_cycle = 0;
+  longint packet_ends = 0;
+  longint end_wait_worst = -1;
+  longint end_worst_offer = 0;
+  longint end_worst_take = 0;
+
+  always @(negedge core_clk) begin
+    longint wait_cycles;
+    if (s_csi_tvalid && !port_held) begin
+      end_offered = s_csi_tuser ? in_csi_packet : s_csi_tlast;
+      end_offer_cycle = core_cycle;
+    end
+    if (s_csi_tvalid && s_csi_tready && end_offered) begin
+      wait_cycles = core_cycle - end_offer_cycle;
+      packet_ends++;
+      if (wait_cycles > end_wait_worst) begin
+        end_wait_worst = wait_cycles;
+        end_worst_offer = end_offer_cycle;
+        end_worst_take = core_cycle;
+      end
+      end_offered = 1'b0;
+    end
+    port_held = s_csi_tvalid && !s_csi_tready;
+  end
 
   // SPECTRUM SINK AND CHECKER
   bit spec_fire = 1'b0;
@@ -1342,8 +1379,63 @@ module mse_tb;
     ready_through_reset = 1'b0;
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // PACKET END CASES
+  function automatic void start_end_case();
+    packet_ends = 0;
+    end_wait_worst = -1;
+  endfunction
+
+  task automatic finish_end_case(string label, int ends);
+    wait_source_idle();
+    if (end_wait_worst >= 0)
+      $display("short_ends %s: longest packet-end wait %0d cycles (offered at %0d, taken at %0d), %0d ends, limit %0d",
+               label, end_wait_worst, end_worst_offer, end_worst_take, packet_ends, END_WAIT_LIMIT);
+    if (packet_ends != ends)
+      fail($sformatf("short_ends %s: %0d packet ends taken, %0d expected", label, packet_ends, ends));
+    else if (end_wait_worst == 0)
+      fail($sformatf("short_ends %s: no packet end was held while two zero runs were open", label));
+    else if (end_wait_worst > END_WAIT_LIMIT)
+      fail($sformatf("short_ends %s: a packet end waited %0d cycles, limit %0d",
+                     label, end_wait_worst, END_WAIT_LIMIT));
+
+    // At most two runs are open once the last end is taken
+    wait_core(1000);
+    wait_drained();
+  endtask
+
+  // One-beat and short packets back to back at G = 8, so that packet ends meet
+  // two open zero runs. H = 32 leaves a single pass of spectra in the run.
+  task automatic test_short_ends();
+    if (core_cycle == 0)
+      power_up(16);
+    status_rule = 1;
+
+    start_end_case();
+    send_config(8, 0, 4, 32, 1);
+    for (int p = 0; p < 31; p++)
+      send_packet(1);
+    finish_end_case("31 one-beat packets", 31);
+
+    for (int tones = 2; tones <= 5; tones++) begin
+      start_end_case();
+      send_packet(1);
+      send_packet(1);
+      send_packet(tones);
+      finish_end_case($sformatf("two one-beat packets and one of %0d tones", tones), 3);
+    end
+
+    for (int tones = 2; tones <= 5; tones++) begin
+      start_end_case();
+      send_packet(1);
+      send_packet(1);
+      send_packet(tones, NORMAL, 1'b0);
+      send_config(8, 0, 4, 32, tones);
+      finish_end_case($sformatf("two one-beat packets and %0d tones cut by a configuration beat", tones), 3);
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "group_size": test_group_size();
       "packets": test_packets();
@@ -1356,7 +1448,8 @@ module mse_tb;
       "reset_sweep": test_reset_sweep();
       "stall": test_stall();
       "status_beats": test_status_beats();
-      default: fail($sformatf("unknown test %s", test_name));
+      "short_ends": test_short_ends();
+      default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
@@ -1390,9 +1483,19 @@ module mse_tb;
   initial begin
     clear_hop_records();
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    run_test();
+    run_test(test_name);
+
+    // signoff takes twelve runs at most, so a second test can share a run. It
+    // starts after a core reset at minimum length.
+    if (then_name != "") begin
+      wait_drained();
+      core_reset(8);
+      run_test(then_name);
+      test_name = {test_name, " and ", then_name};
+    end
 
     // Quiet tail for the idle and output checks
     wait_core(1100);
