@@ -185,19 +185,20 @@ module background (
 
   // With only the older run going, the head belongs to the packet right after it.
   // A packet without a zero run closes group 63, which cannot go past the run, so a
-  // later packet's entry never reaches the head while the run lasts.
+  // later packet's entry never reaches the head while the run lasts. While a packet
+  // end waits at the port for the older run, the head waits too.
   always_comb begin
     if (count == 3'd0) begin
       head_ok = 1'b0;
     end else if (head.token || newer_active) begin
       head_ok = !older_active && !newer_active;
     end else begin
-      head_ok = !older_active || head.group < older_group;
+      head_ok = !older_active || (head.group < older_group && !end_waiting);
     end
   end
 
   // A waiting head entry, or a packet end that waits at the port until a run ends,
-  // puts the older run first, so that it ends and the entry can go past the newer one.
+  // puts the older run first, so that it ends and the entry or the end can go on.
   assign newer_ok   = newer_active && newer_group < older_group && count == 3'd0 && !end_waiting;
   assign sel_head   = mid_group ? (source_q == SRC_HEAD) : head_ok;
   assign sel_newer  = mid_group ? (source_q == SRC_NEWER) : (!head_ok && newer_ok);
