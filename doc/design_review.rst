@@ -119,6 +119,18 @@ bench run or flow run that covers it. Bench runs are named by their plusargs.
        clear until the reader's acknowledge arrives, since the reader holds its
        pointer until then.
      - test=status_beats (fabric resets swept around the transfer edge)
+   * - After the fix for the short final packet at G = 32 and 64, one-beat
+       packets back to back waited at their tlast for 769 cycles, twice the
+       385 of release 1.1, because the newer zero run advanced beside the
+       older one while the end waited for the older run to end.
+     - moderate
+     - While a packet end waits at the port for the older run, the newer run
+       and the head of the close queue wait too, so the older run is served
+       alone and the end waits one run (384 port cycles) and the path to the
+       port.
+     - test=stall +then=short_ends (31 one-beat packets back to back; two
+       one-beat packets and a packet of 2 to 5 tones, ended by tlast or cut
+       by a configuration beat)
    * - The packer split words across the bank boundary at group 31.
      - moderate
      - A word also closes at local group 31.

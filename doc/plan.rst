@@ -298,8 +298,8 @@ cycles at G = 32, 48 groups and 288 port cycles at G = 64) ends long before the
 next packet does, and the closes of a short final packet go ahead of it. No beat
 waits, and the hop's first entries are written at once. A packet end waits only
 while two zero runs are open (rule 3), which bounds the backlog at two runs
-(126 groups, 756 port cycles). While a packet end waits, the newer run waits
-too, so the older run is served alone. One-beat packets back to back are
+(126 groups, 756 port cycles). While a packet end waits, the newer run and
+the head of the close queue wait too, so the older run is served alone. One-beat packets back to back are
 therefore held at their tlast until the older run ends, at most one run (384
 port cycles) plus the few cycles from the background to the port.
 
@@ -457,8 +457,8 @@ Its netlist (16,371 um2 of cells and 9,129 um2 of SRAMs) gives a core of
 288.738 x 169.830 um and, with margins of four rows, a die of
 292.410 x 171.990 um (50,291.6 um2). From the freeze on, an RTL change needs a
 reason from a report, a review or a failing test, and may take the starting
-utilization up to 53% (the floorplan check's bound). The RTL of 20d245e, with
-the port-fault mend, starts at 52.64% (25,813 um2 on r17). The six history banks stand in a row
+utilization up to 53% (the floorplan check's bound). The RTL of b5b6144, with
+the port-fault and packet-end mends, starts at 52.4% (25,706 um2 on r18). The six history banks stand in a row
 flush with the north edge as three facing pairs, one pair per conj lane pair,
 with the pair's packer, write buffers and read select in the channel between.
 The background SRAM sits on the west side above the conj lanes. The Doppler

@@ -699,6 +699,26 @@ does not give yet.
      - \-
      - \-
      - mutants.rst
+   * - bench-b5b6144
+     - b5b6144, ``signoff run --only lock,design,bench,coverage,mutants``, 3 jobs
+     - 12 of 12 runs pass with short_ends; hop 3,175, latency 53, stall 0; coverage 99.67% and 99.69%; mutants 90% and 95%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - end-wait.rst
+   * - sb-short-ends-b3b6a22, -f304937, sb-short-ends, sb-headhold
+     - 6d2aca2's bench on the RTL of b3b6a22, f304937, 0d0af14 and b5b6144, ``signoff run --only lock,design,bench``
+     - short_ends longest wait 383, 769, 397 and 391 cycles (limit 392)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - end-wait.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

@@ -1,0 +1,35 @@
+r18: layout of the port-fault and packet-end mends
+==================================================
+
+Run r18 is ``make final FLOW_RUN=r18 FLOW_THREADS=12`` in a fresh clone of
+b5b6144 with an empty build folder. The long stages run on 12 threads, as
+r17's did, and not on the flow's pinned 8. A first start on 0d0af14 was
+stopped in global placement when b5b6144 changed the background again, and
+its build folder was emptied.
+
+The RTL differs from r17's (20d245e) in three ways: a packet end held by
+rule 3 makes the background serve the older zero run alone
+(runs/end-wait.rst), ``source_q`` carries ``fsm_encoding = "none"`` so that
+synthesis keeps its two-bit code (r17's RTL match failed on its re-encoding,
+runs/r17.rst), and two constructs that Icarus rejects are written plainly.
+The flow and its scripts are r17's.
+
+Stages
+------
+
+Logs of build/r18/logs/asap7/mse/base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 25,585.3 um2 with the SRAMs (synth_stat.txt); ``source_q`` stays two
+       registers (1_2_yosys.v)
+   * - floorplan
+     - 25,706 um2, 52.4% starting utilization in the frozen outline
+       (2_1_floorplan.log)
+
+The run was still in placement when this record was written. Its later
+stages, the sign-off and the own checks are not yet run.

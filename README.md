@@ -19,39 +19,32 @@ m_spec pin strip. Clocks, resets and scan enter on the west edge.
 
 ## Status
 
-The RTL on this branch (20d245e) mends three faults at the CSI and spectrum
+The RTL on this branch (b5b6144) mends three faults at the CSI and spectrum
 ports that release 1.1 has (runs/port-faults.rst): a short final packet after
 a long one waited behind that packet's zero run at G = 32 and 64, a
 configuration beat was taken while the previous status beat was pending, and
-a status beat that left at the edge of a fabric reset was sent again. The
-bench passes on it with the three bench figures met at every G
-(bench-7bfe40a). Its layout is run r17 (commit 20d245e, with 0abc21e's
-detailed placement), a `make signoff FLOW_RUN=r17 FLOW_THREADS=12` in a fresh
-clone that was stopped once in the trunk stage and went on from its kept
-groups (runs/r17.rst). Its final
-database has 0 router violations and all three yield-rule counts at zero (0
-shapes on reserved M6 and M7 tracks, 0 unpadded cells of 35,167, 0 trunk
-wires below M6 on 744 trunk nets), its 16 scan chains shift, and its clock
-report meets every limit (insertion delay 343.0 ps, skew 68.7 ps, SLVT share
-25.3%), all from `make -k checks FLOW_RUN=r17` with 5a7a4a5's scripts.
-**It is not signed off.** Its sign-off (r17-signoff, `signoff run -D
-run=r17 --record` on abcd09c) passes 25 checks, setup (+12.1 ps) and hold
-(+0.9 ps) among them, and fails three. LVS and routing fail on one M2 short
-between `clknet_leaf_32_core_clk` and a net of lane 0's stage 4
-(`g_lane[0].u_lane/g_stage[4].u_stage/_1210_`), which the router did not
-report. The RTL match fails on 168 registers of the background unit, which
-is not diagnosed. The four-state own check cannot run on this RTL, because
-Icarus does not parse the named assignment pattern at rtl/background.sv
-line 173. These misses, and the record, which no run has judged on r17,
-stand in signoff/pending. Closed on r17: routing to 0 router violations,
-the yield rules, scan shift, the clock report's limits, setup, hold, DRC,
-IR drop and the gate-level runs of the final netlist. Open: the short, the
-RTL match, the four-state check, the record, and a release of this RTL.
-The layout figures in the table below are still release 1.1's (r16,
-b4fc87f), which is of the earlier RTL and has the three port faults;
-r17's are in runs/r17.rst, with its picture runs/r17/layout.png.
+a status beat that left at the edge of a fabric reset was sent again. It
+also bounds the wait of a packet end behind two zero runs at one run again:
+while an end waits at the port, the older run is served alone
+(runs/end-wait.rst). The bench passes on it with the three bench figures met
+at every G (hop time 3,175 cycles, latency 53, input stall 0), and the new
+bench case short_ends reads 391 cycles against its limit of 392
+(bench-b5b6144).
 
-Release 1.1 is run r16 (commit b4fc87f) is a `make signoff` from an empty build folder in
+No layout of this RTL is finished yet. Run r17 laid out the port-fault mend
+alone (20d245e) and was not signed off: its sign-off (r17-signoff, abcd09c)
+failed LVS and routing on one M2 short between a clock trunk net and a
+signal net's pin via, and the RTL match on 168 background registers, and
+the four-state check could not compile the RTL (runs/r17.rst). The last two
+are mended in the RTL (a state register kept in its own encoding, and two
+constructs that Icarus rejects written plainly), and the four-state check
+passes on b5b6144 (`make four-state`). The short's cause in the router was
+not traced. Run r18, the layout of b5b6144 (`make final FLOW_RUN=r18
+FLOW_THREADS=12` in a fresh clone), is under way and is recorded in
+runs/r18.rst. The layout figures in the table below are still release
+1.1's (r16, b4fc87f), which is of the earlier RTL and has the port faults.
+
+Release 1.1 is run r16 (commit b4fc87f), a `make signoff` from an empty build folder in
 a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
 Its sign-off ended in SIGNOFF PASS (28 checks passed, none open; the lock
 is compared in the release run), every own check passed, and the three
@@ -94,8 +87,8 @@ windows; the trunk stage's run time and the CI time (see Open items).
 ## Targets and results
 
 The bench rows (hop time, latency, input stall, coverage, mutants) are from
-bench-7bfe40a, the sign-off's bench, coverage and mutants on this branch's
-RTL (runs/port-faults.rst). Every other figure is from run r16 (commit
+bench-b5b6144, the sign-off's bench, coverage and mutants on this branch's
+RTL (runs/end-wait.rst). Every other figure is from run r16 (commit
 b4fc87f, release 1.1, the earlier RTL): sign-off figures from
 `signoff run signoff/mse.toml -D run=r16` in `make signoff`, own checks from
 `make -k checks FLOW_RUN=r16` inside the same `make signoff`, except where a
@@ -108,7 +101,7 @@ row says otherwise.
 | hold, both modes | 0 at every corner | met, +3.2 ps at the fast corner | sign-off |
 | port budgets and port-register skew | CSI 320/360 ps, spectrum 600 ps; skew 45.5 ps | met; port skew 21.3 ps | sign-off |
 | clock-pin slew | 60 ps at the typical corner | met, 45.8 ps worst | sign-off |
-| hop time (bench_hop_cycles), worst over G = 8 to 64 and final packets of 1, G, 242 and 996 tones | at most 3,200 cycles | 3,176 (G = 64, final packet 1 tone) | sign-off bench |
+| hop time (bench_hop_cycles), worst over G = 8 to 64 and final packets of 1, G, 242 and 996 tones | at most 3,200 cycles | 3,175 (G = 32, final packet 32 tones) | sign-off bench |
 | latency (bench_latency_cycles), same cases | at most 60 cycles | 53 (G = 64, final packet 64 tones) | sign-off bench |
 | input stall (bench_input_stall_cycles), same cases | 0 | 0 at every G | sign-off bench |
 | outline (die_area_um2) | 50,291 to 50,292 um2, 1.7:1, long side south | 50,291.6 um2 | sign-off goals |
@@ -128,26 +121,22 @@ row says otherwise.
 
 ## Open items
 
-- r17, the layout of this branch's RTL (20d245e), fails the sign-off's LVS
-  on one short between `clknet_leaf_32_core_clk` and
-  `g_lane[0].u_lane/g_stage[4].u_stage/_1210_` on M2 at 268.522, 34.209 um
-  (r17-signoff, abcd09c). Its cause was not traced and it is not mended; the
-  next step is to route the two nets again by an ECO stage. The same run
-  fails the RTL match on 168 registers of the background unit, which is not
-  diagnosed. Release 1.1's
-  layout and views keep the three port faults, and no release of this RTL
-  is made yet, so the views and integration notes still describe r16.
-- The four-state own check cannot run on 20d245e's RTL: Icarus stops at the
-  named assignment pattern of rtl/background.sv line 173 (syntax error). The
-  check's simulator, not the design, is what fails, and it has not been
-  run on this RTL (make -k checks FLOW_RUN=r17, 5a7a4a5's scripts).
+- No layout of this branch's RTL (b5b6144) is signed off yet, and no
+  release of it is made, so the views and integration notes still describe
+  r16. Run r18 is its layout (runs/r18.rst).
+- r17 (20d245e) failed LVS and routing on one M2 short: a trunk segment of
+  `clknet_leaf_32_core_clk`, routed by the trunk stage with the pins of
+  other nets off the route, runs over the M1 pin of a signal net whose
+  access via the detailed route then placed on it, and the router reported
+  no violation (runs/r17.rst). The router's miss was not traced, and the
+  flow does not yet prevent it.
 - The stages after global route took about 6 h on r17 at 12 threads (trunk
   stage about 3 h 20 min in all, detailed route 58 min, ECO route 24 min),
   against 3 h 30 min on r16 at 8 threads (trunk 2 h 16 min, detailed route
   28 min, ECO route 10 min). The cause was not
   traced (runs/r17.rst).
-- The mended RTL starts at 52.64% utilization in the frozen outline (52.0%
-  at freeze) on r17's first synthesis, within the floorplan check's bound of
+- The mended RTL (b5b6144) starts at 52.4% utilization in the frozen outline
+  (52.0% at freeze) on r18's floorplan, within the floorplan check's bound of
   53%.
 - The workload run is now about 290,000 core cycles, a quarter of them short
   fill packets, and the sign-off takes power from the whole run, so a power
