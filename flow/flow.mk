@@ -143,13 +143,22 @@ probe:
 # parasitics what the estimate at global route left (hold misses of a picosecond or so, slews, setup under
 # the margin, port buffers) and routes only the nets that it touched, a changed trunk net by the trunk stage's
 # rule. It keeps the route stage's database as 5_route_pre_eco.odb.
+# The trunk nets listed in flow/eco_trunks_RUN.txt are routed again there too, with every signal wire in place.
+# The router does not report a short between a FIXED trunk wire and a signal pin's access via (r17), so the
+# list names the trunk nets of the shorts that the sign-off finds on that run.
 route: $(FLOW_RESULTS)/5_route.odb
+
+ECO_TRUNKS_EXTRA ?= $(FLOW_DIR)/eco_trunks_$(FLOW_RUN).txt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl \
 		$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/clock_nets.tcl \
-		$(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl $(FLOW_DIR)/trunk_check.tcl
+		$(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl $(FLOW_DIR)/trunk_check.tcl \
+		$(wildcard $(ECO_TRUNKS_EXTRA))
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -s $(ECO_TRUNKS_EXTRA) ]; then \
+	  sort -u $(FLOW_RESULTS)/5_4_eco_trunks.txt $(ECO_TRUNKS_EXTRA) -o $(FLOW_RESULTS)/5_4_eco_trunks.txt; \
+	fi
 	rm -f $(FLOW_RESULTS)/5_4_eco_trunk.odb $(FLOW_RESULTS)/5_4_eco_trunk_check.odb
 	if [ -s $(FLOW_RESULTS)/5_4_eco_trunks.txt ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/trunk_stage.tcl RUN_LOG_NAME_STEM=5_5_eco_trunk \

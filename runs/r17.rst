@@ -223,3 +223,15 @@ port now holds the newer zero run, 0d0af14) needs a new layout anyway.
   set ``source_q`` ("This assignment requires an explicit cast"). 0d0af14
   writes both in plain form, and ``make four-state`` on it passes (all
   control outputs known).
+
+A trial on r17's routed database (short-trial-r17, ``make probe
+FLOW_RUN=r17 PROBE_SCRIPT=flow/trunk_stage.tcl`` with
+``TRUNK_STAGE_INPUT`` set to 5_route.odb and ``TRUNK_STAGE_NETS`` naming
+``clknet_leaf_32_core_clk``, 3 threads) routed that trunk net again by the
+trunk stage's rule with every signal wire in place: 0 violations, 0 trunk
+wires below M6 outside its windows, 312 s. Its new M2 segment runs from
+268.029 to 268.353 um at y = 34.173 um and goes up there, clear of the
+signal net's via pad at 268.510 to 268.533 um. The sign-off was not run on
+the trial's database. flow/flow.mk now adds the trunk nets listed in
+flow/eco_trunks_RUN.txt to the ECO's trunk route, so that a short of this
+kind on a later run is mended in the ECO stage from committed files.
