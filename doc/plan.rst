@@ -335,8 +335,8 @@ Budgets at LANES = 2 (core cycles):
 
 The bench's workload runs the rated case at G = 8, 16, 32 and 64, each with
 three hops of 996, 996, 996 and N tones (N = 1, G, 242 and 996), and reports
-the worst of each figure with its case. On commit 7bfe40a (run bench-7bfe40a)
-the worst hop time was 3,176 cycles (G = 64, N = 1), the worst latency 53
+the worst of each figure with its case. On commit b5b6144 (run bench-b5b6144)
+the worst hop time was 3,175 cycles (G = 32, N = 32), the worst latency 53
 cycles (G = 64, N = 64) and the input stall 0.
 
 latency_cycles is the core cycle of the hop's first m_spec beat minus that of
