@@ -30,6 +30,21 @@ Logs of build/r18/logs/asap7/mse/base.
    * - floorplan
      - 25,706 um2, 52.4% starting utilization in the frozen outline
        (2_1_floorplan.log)
+   * - placement
+     - global placement 14 min; flow/detail_place.tcl, 0 edge-spacing and 0
+       padding violations; place check pass. The floorplan check (``make
+       floorplan-check FLOW_RUN=r18``, from the project's checkout at
+       a4842e1) meets every target (16 scan chains, 21,299 registers), and
+       the early sign-off on 3_place.odb (signoff-early-r18) passes lock,
+       placement, exceptions, constrained and sdc
+   * - clock tree (15 min 30 s)
+     - 11,197 hold buffers; -0.3 ps setup, +4.1 ps hold on the flow's
+       estimate (r17: 10,821, +2.1 ps and +1.8 ps)
 
-The run was still in placement when this record was written. Its later
-stages, the sign-off and the own checks are not yet run.
+The gate-level runs of the synthesis netlist (gatesim-r18-synth,
+``signoff run --only gatesim -D run=r18``, 3 jobs) pass 12 of 12 runs from
+every start, short_ends included; the final netlist does not exist yet, so
+the check ends in an error on it.
+
+The run was in global route when this record was written. Its later stages,
+the sign-off and the own checks are not yet run.
