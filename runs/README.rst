@@ -719,6 +719,16 @@ does not give yet.
      - \-
      - \-
      - end-wait.rst
+   * - proofs-b5b6144
+     - tests/equivalence on b5b6144's RTL, ``make mutant-proofs``, 1 thread
+     - 18 of 18 tasks as expected, 82 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - end-wait.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

@@ -91,6 +91,9 @@ in control logic, 95%). The four survivors are the ones listed in
 runs/mutants.rst. ``make four-state`` passes on b5b6144 (all control outputs
 known).
 
+The mutant proofs of tests/equivalence (proofs-b5b6144, ``make
+mutant-proofs`` on b5b6144, 1 thread, 82 min) end 18 of 18 tasks as
+expected, the entry-order proof on front_end among them.
+
 Not run on this RTL yet: the gate-level runs of the final netlist, which
-need a layout (run r18), and the mutant proofs of tests/equivalence, which
-were running at the time of this record.
+need a layout (run r18).
