@@ -172,7 +172,8 @@ row says otherwise.
   equivalent to the design: they delay a pass start by up to 7 cycles and
   some reads by about 4 cycles, which the specification does not bound, so no
   bench check can fail them. The other two are proved equivalent (run
-  proofs-r2 of `make mutant-proofs` on 20d245e's RTL, runs/mutants.rst).
+  proofs-b5b6144 of `make mutant-proofs` on this branch's RTL,
+  runs/end-wait.rst and runs/mutants.rst).
 - A probe outside the bench (not kept, on release 1.1's RTL, not repeated on
   this branch's), with packet N following a short
   packet N-1 within a few cycles, far below the rated 1,000-cycle spacing,
