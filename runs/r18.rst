@@ -46,5 +46,26 @@ The gate-level runs of the synthesis netlist (gatesim-r18-synth,
 every start, short_ends included; the final netlist does not exist yet, so
 the check ends in an error on it.
 
-The run was in global route when this record was written. Its later stages,
-the sign-off and the own checks are not yet run.
+   * - global route (56 min)
+     - estimated sinks 321.6 to 388.7 ps (spread 67.1 ps) after 41 leaf
+       drivers from SL to R (FLW-1048; r17 299.2 to 366.1 ps); 558 hold
+       buffers; -5.7 ps setup, +9.7 ps hold on the estimate (r17 +0.5 and
+       +9.5 ps); 28,645 um2, 58% utilization
+   * - trunk (flow/trunk_stage.tcl)
+     - 756 trunk nets in 31 groups (73 down to 3 nets); groups 0 to 7 done
+       by 19:14 UTC, each 0 violations, route 516 to 717 s a group
+       (process 523 to 724 s)
+
+The clock tree came out about 20 ps later than r17's throughout. The first
+global route read 309.7 to 404.5 ps (r17 296.7 to 370.9 ps), and 40 delay
+buffers stood in the tree (r17 31). The latest sinks sit behind the gated
+subtree of ``u_history/u_bank0/head_clk``, and scripts/clock_path.tcl on
+5_1_grt.odb reads the latest sink, ``u_history/u_bank3/commit_seq[5]``, at
+398.4 ps from the port's net, behind ``clkbuf_leaf_98_core_clk_regs`` (30
+sinks, 96.5 ps in that buffer alone), which the refinement had moved to
+``clknet_4_6__leaf_core_clk_regs``. On r16 and r17 the routed, extracted
+tree read 22.5 to 26 ps below the global route's estimate, so r18's
+insertion delay is expected near 365 ps, over the 350 ps limit. The run
+went on, so that the layout of the mended RTL can be judged by the whole
+sign-off; the clock report on the routed database decides the figure.
+
