@@ -69,3 +69,14 @@ insertion delay is expected near 365 ps, over the 350 ps limit. The run
 went on, so that the layout of the mended RTL can be judged by the whole
 sign-off; the clock report on the routed database decides the figure.
 
+``clkbuf_leaf_98_core_clk_regs`` stands at 107.1, 164.7 um among its 30
+sinks (x 101.6 to 113.6 um, y 150.9 to 169.8 um). The refinement's parents
+step moved it from ``clknet_4_7__leaf_core_clk_regs``, whose driver stands
+at 83.4, 155.5 um, to ``clknet_4_6__leaf_core_clk_regs``, whose driver
+stands at 56.3, 108.3 um and whose 13 loads spread over 104 x 87 um. The
+step estimated that move at -4.6 ps. FLW-1048 still read the latest sink at
+388.7 ps, so the 10 ps by which clock_path.tcl reads later come from a step
+after the refinement, which was not traced. The ECO's leaf split may mend
+this leaf; the shift of the whole tree would need a clock trial on r18's
+clock-tree database (``make clock-trial FLOW_RUN=r18``), which was not run.
+
