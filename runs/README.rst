@@ -729,6 +729,26 @@ does not give yet.
      - \-
      - \-
      - end-wait.rst
+   * - r18
+     - b5b6144, ``make final FLOW_RUN=r18 FLOW_THREADS=12``, fresh clone
+     - trunk stage, 17 of 31 groups (stopped); early sign-off and floorplan check pass on its placement
+     - -5.7 (GRT estimate)
+     - \-
+     - +9.7 (GRT estimate)
+     - \-
+     - \-
+     - \-
+     - r18.rst
+   * - clock-trial-r18-noparents
+     - a4842e1, ``make clock-trial FLOW_RUN=r18``, refinement without parents, 3 threads
+     - global route: sinks 321.6 to 388.7 ps (FLW-1048), latest 434.0 ps with the port against r18's 441.0
+     - +0.1 (estimate)
+     - \-
+     - +9.8 (estimate)
+     - \-
+     - \-
+     - \-
+     - r18.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

@@ -52,9 +52,10 @@ the check ends in an error on it.
        buffers; -5.7 ps setup, +9.7 ps hold on the estimate (r17 +0.5 and
        +9.5 ps); 28,645 um2, 58% utilization
    * - trunk (flow/trunk_stage.tcl)
-     - 756 trunk nets in 31 groups (73 down to 3 nets); groups 0 to 7 done
-       by 19:14 UTC, each 0 violations, route 516 to 717 s a group
-       (process 523 to 724 s)
+     - 756 trunk nets in 31 groups (73 down to 3 nets); groups 0 to 16
+       done by 20:30 UTC, each 0 violations, route 368 to 717 s a group
+       (process 376 to 724 s); stopped by hand in group 17 at the end of
+       the session, to go on with ``TRUNK_STAGE_RESUME=pass1_group16``
 
 The clock tree came out about 20 ps later than r17's throughout. The first
 global route read 309.7 to 404.5 ps (r17 296.7 to 370.9 ps), and 40 delay
@@ -78,5 +79,15 @@ step estimated that move at -4.6 ps. FLW-1048 still read the latest sink at
 388.7 ps, so the 10 ps by which clock_path.tcl reads later come from a step
 after the refinement, which was not traced. The ECO's leaf split may mend
 this leaf; the shift of the whole tree would need a clock trial on r18's
-clock-tree database (``make clock-trial FLOW_RUN=r18``), which was not run.
+clock-tree database.
+
+One trial ran beside the trunk stage: ``make clock-trial FLOW_RUN=r18
+CLOCK_TRIAL="centres drivers gates excess upsize lift" CLOCK_TRIAL_CORES=3``
+(clock-trial-r18-noparents), the flow's refinement without the parents
+step. FLW-1048 read the same 321.6 to 388.7 ps, and the stage's own report
+read the latest sink at 434.0 ps against r18's 441.0 ps (both including the
+port's 42.6 ps), with -5.7 ps setup on r18 and +0.1 ps on the trial, and
+hold +9.8 ps. The clock report's figures on that unrouted database (508 ps,
+163 ps) rest on the estimate and were not compared. r18 itself keeps the
+parents step, since its trunk stage had run for two hours by then.
 

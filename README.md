@@ -40,8 +40,11 @@ are mended in the RTL (a state register kept in its own encoding, and two
 constructs that Icarus rejects written plainly), and the four-state check
 passes on b5b6144 (`make four-state`). The short's cause in the router was
 not traced. Run r18, the layout of b5b6144 (`make final FLOW_RUN=r18
-FLOW_THREADS=12` in a fresh clone), is under way and is recorded in
-runs/r18.rst. The layout figures in the table below are still release
+FLOW_THREADS=12` in a fresh clone), reached the trunk stage (17 of 31
+groups routed, 0 violations) and was stopped there, to go on from its kept
+groups (runs/r18.rst). Its clock tree at global route reads about 20 ps
+later than r17's (sinks up to 388.7 ps on the estimate), so its routed
+insertion delay may miss the 350 ps limit. The layout figures in the table below are still release
 1.1's (r16, b4fc87f), which is of the earlier RTL and has the port faults.
 
 Release 1.1 is run r16 (commit b4fc87f), a `make signoff` from an empty build folder in
@@ -123,7 +126,9 @@ row says otherwise.
 
 - No layout of this branch's RTL (b5b6144) is signed off yet, and no
   release of it is made, so the views and integration notes still describe
-  r16. Run r18 is its layout (runs/r18.rst).
+  r16. Run r18 is its layout, stopped in the trunk stage after 17 of 31
+  groups (runs/r18.rst). Its clock tree at global route is about 20 ps
+  later than r17's, and the cause was not traced.
 - r17 (20d245e) failed LVS and routing on one M2 short: a trunk segment of
   `clknet_leaf_32_core_clk`, routed by the trunk stage with the pins of
   other nets off the route, runs over the M1 pin of a signal net whose
