@@ -749,6 +749,26 @@ does not give yet.
      - \-
      - \-
      - r18.rst
+   * - gatesim-r18-synth
+     - b5b6144, ``signoff run --only gatesim -D run=r18``, 3 jobs
+     - r18's synthesis netlist: 12 of 12 runs pass from every start, short_ends included; error on the final netlist, which does not exist yet
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r18.rst
+   * - short-trial-r17
+     - b5b6144, ``make probe FLOW_RUN=r17 PROBE_SCRIPT=flow/trunk_stage.tcl`` on r17's 5_route.odb, 3 threads
+     - clknet_leaf_32_core_clk routed again with the signal wiring in place: 0 violations, its M2 segment clear of the shorted via; sign-off not run on it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r17.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

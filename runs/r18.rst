@@ -41,11 +41,6 @@ Logs of build/r18/logs/asap7/mse/base.
      - 11,197 hold buffers; -0.3 ps setup, +4.1 ps hold on the flow's
        estimate (r17: 10,821, +2.1 ps and +1.8 ps)
 
-The gate-level runs of the synthesis netlist (gatesim-r18-synth,
-``signoff run --only gatesim -D run=r18``, 3 jobs) pass 12 of 12 runs from
-every start, short_ends included; the final netlist does not exist yet, so
-the check ends in an error on it.
-
    * - global route (56 min)
      - estimated sinks 321.6 to 388.7 ps (spread 67.1 ps) after 41 leaf
        drivers from SL to R (FLW-1048; r17 299.2 to 366.1 ps); 558 hold
@@ -56,6 +51,25 @@ the check ends in an error on it.
        done by 20:30 UTC, each 0 violations, route 368 to 717 s a group
        (process 376 to 724 s); stopped by hand in group 17 at the end of
        the session, to go on with ``TRUNK_STAGE_RESUME=pass1_group16``
+
+The gate-level runs of the synthesis netlist (gatesim-r18-synth,
+``signoff run --only gatesim -D run=r18``, 3 jobs) pass 12 of 12 runs from
+every start, short_ends included; the final netlist does not exist yet, so
+the check ends in an error on it.
+
+The tool's lines, from 5_1_grt.log and the trunk stage's log:
+
+.. code-block:: text
+
+   [INFO FLW-1003] core_clk on the first global route: 20819 sinks from 309.7 to 404.5 ps (spread 94.8 ps).
+   [INFO FLW-1005] 40 delay buffers in core_clk's tree.
+   [INFO FLW-1048] core_clk after 41 leaf drivers from SL to R: sinks from 321.6 to 388.7 ps (spread 67.1 ps).
+   [INFO RSZ-0032] Inserted 558 hold buffers.
+   FIGURES setup (slow)
+   worst slack max -5.7
+   FIGURES hold (fast)
+   worst slack min 9.7
+   [INFO FLW-1313] Pass 1 group 16: 17 nets, 620 held (252 near as FIXED wiring, 4394 obstructions), route 368 s, 0 violations, held nets changed 0, 0 wires below M6 outside own windows, process 376 s, peak 8.4 GB.
 
 The clock tree came out about 20 ps later than r17's throughout. The first
 global route read 309.7 to 404.5 ps (r17 296.7 to 370.9 ps), and 40 delay
