@@ -105,3 +105,62 @@ hold +9.8 ps. The clock report's figures on that unrouted database (508 ps,
 163 ps) rest on the estimate and were not compared. r18 itself keeps the
 parents step, since its trunk stage had run for two hours by then.
 
+
+Clock tree on the global route's estimate (clock-probe-r18)
+-----------------------------------------------------------
+
+scripts/clock_probe.tcl reads core_clk's sinks on 5_1_grt.odb with the
+global route's estimate and reads them again after each listed change,
+writing nothing back (``CLOCK_PROBE_CHANGES="gates
+parent:clkbuf_leaf_98_core_clk_regs:clknet_4_7__leaf_core_clk_regs
+bypass:delaybuf_40_core_clk"``, 3 threads, 427 s, run clock-probe-r18 on
+the project's checkout). Its figures are estimates; the routed, extracted
+tree read 22.5 to 26 ps below such figures on r15 to r17. An empty
+incremental route changed no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - gated sinks (15,501)
+     - other sinks (5,318)
+     - sinks at or over 373 ps
+     - worst setup slack
+   * - as stored
+     - 322.7 to 388.1 ps
+     - 321.5 to 398.4 ps
+     - 1,639
+     - -5.72 ps
+   * - the 175 clock gates in SLVT (ICGx1_ASAP7_75t_SL, same layout)
+     - 310.0 to 374.2 ps
+     - 321.5 to 398.4 ps
+     - 225
+     - +1.33 ps
+   * - and ``clkbuf_leaf_98_core_clk_regs`` back on
+       ``clknet_4_7__leaf_core_clk_regs``
+     - 310.0 to 374.2 ps
+     - 321.5 to 389.4 ps
+     - 187
+     - +1.33 ps
+   * - and ``delaybuf_40_core_clk`` bypassed (one of the three delay
+       buffers at the root of the register tree)
+     - 310.0 to 374.2 ps
+     - 303.5 to 371.4 ps
+     - 10
+     - +1.34 ps
+
+The latest ungated sinks all hang on ``clknet_4_6__leaf_core_clk_regs``:
+its BUFx12 drives 13 leaf buffers (57.7 fF, 61 ps of slew), and six of
+them (``clkbuf_leaf_98`` to ``_105``) read 386 to 398 ps as stored. The
+refinement's late-leaf list at its end (FLW-1030) did not name them, so
+the net became slower after the refinement, in the stock steps of the
+stage (repair and the final global route); which step did it was not
+traced. The gated sinks' latest, behind ``u_history/u_bank0/head_clk``,
+moves 14 ps earlier with the gates in SLVT. The refinement's own gate step
+(FLW-1004) judges the swap by the spread alone, which narrowed by 0.5 ps
+only, and so kept the gates in RVT although the latest sink moved 13.1 ps
+earlier. With all three changes the estimate spans 303.5 to 374.2 ps
+(70.7 ps), 24 ps earlier at the latest sink than as stored, and setup
+rises from -5.7 to +1.3 ps; routed, that would be near 350 ps, still at
+the limit. None of these changes is in r18; they are the candidates for a
+clock ECO on its routed database.
