@@ -769,6 +769,16 @@ does not give yet.
      - \-
      - \-
      - r17.rst
+   * - clock-probe-r18
+     - 46606f7's scripts/clock_probe.tcl on r18's 5_1_grt.odb, 3 threads
+     - global-route estimate: latest sink 398.4 ps as stored, 374.2 ps with the gates in SLVT, leaf 98 on clknet_4_7 and delaybuf_40 bypassed; nothing written back
+     - -5.7 to +1.3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r18.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)
