@@ -24,9 +24,16 @@ read_flow_sdc
 eco_report "Before the ECO"
 
 # STATE BEFORE THE CHANGES
+# A cell is known by its location, orientation and layout. The kit's cells of one function and size have one
+# layout in all three threshold voltages (their LEF macros differ only in the name and the implant layer), so
+# a change of threshold voltage alone moves no cell and routes no net again.
+proc cell_state {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {_ASAP7_75t} layout
+  return [list [$inst getLocation] [$inst getOrient] $layout]
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 proc net_pins {net} {
   set pins {}
@@ -54,6 +61,8 @@ foreach net [$block getNets] {
 }
 remove_fillers
 source $::env(MSE_PROJECT_DIR)/flow/global_route_setup.tcl
+source $::env(MSE_PROJECT_DIR)/flow/eco_clock.tcl
+eco_clock_gates
 global_route -start_incremental
 
 # PORT BUFFERS
@@ -75,6 +84,13 @@ foreach bterm [$block getBTerms] {
     -buffer_name eco_port_[string map {[ _ ] _} [$bterm getName]]
   utl::info FLW 980 "Buffered input port [$bterm getName]."
 }
+
+# CLOCK INSERTION DELAY
+# Clock gates in SLVT (before the incremental route above) and delay buffers taken out where the latest sinks
+# are late (flow/eco_clock.tcl). The constraints are read again afterwards, so that the port budgets'
+# reference register follows the tree.
+eco_clock_bypass
+read_flow_sdc
 
 # LATE CLOCK LEAVES
 # The clock report judges core_clk's insertion delay at 350 ps at the slow corner, counted from the pins on
@@ -206,7 +222,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+      && [dict get $before $name] eq [cell_state $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -221,7 +237,7 @@ set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      || [dict get $before $name] ne [cell_state $inst]} {
     dict set changed $name 1
   }
 }
@@ -267,7 +283,12 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_ec
 # leaf buffer). Such nets are listed for the trunk stage's rule, which routes them in a process of its own.
 set trunks_again {}
 foreach name $held {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    # The output net of a delay buffer that the ECO took out.
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
     lappend trunks_again $name
   }
 }

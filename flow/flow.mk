@@ -150,7 +150,7 @@ route: $(FLOW_RESULTS)/5_route.odb
 
 ECO_TRUNKS_EXTRA ?= $(FLOW_DIR)/eco_trunks_$(FLOW_RUN).txt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_common.tcl \
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/eco_common.tcl \
 		$(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/clock_nets.tcl \
 		$(FLOW_DIR)/trunk_stage.tcl $(FLOW_DIR)/trunk_common.tcl $(FLOW_DIR)/trunk_check.tcl \
 		$(wildcard $(ECO_TRUNKS_EXTRA))
