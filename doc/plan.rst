@@ -594,6 +594,19 @@ yet aim at these offsets. The margin of 15 ps between the insertion
 target and the limit is still the measure for one change of the tree; the
 limit is met with 13.2 ps to spare.
 
+The ECO reads the tree again on the extracted routes and moves late sinks
+earlier where the routed figures still miss (flow/eco_clock.tcl). Every
+clock gate with a sink at or over 347 ps behind it takes the SLVT cell of
+the same size and layout (34 ps into 5.8 fF at the slow corner, against
+52 ps in RVT). The swap moves no cell and routes no net again. While the
+latest sink is still at or over 347 ps, the single-load delay buffer
+nearest the sinks on its clock path comes out, provided that the spread,
+read with the sinks behind it earlier by the buffer's delay, stays within
+75 ps. The trunk stage's rule then routes the joined trunk net. On r18's
+global route, the gates in SLVT read the gated sinks' latest 14 ps earlier
+on the estimate, and one delay buffer taken out read the other sinks' 18 ps
+earlier (clock-probe-r18, runs/r18.rst).
+
 Routed figures of one commit are not repeated exactly on another machine.
 A clean rebuild of 5a4f26f (the flow of r14) on another machine of 15
 cores repeated every figure up to global routing, but after detailed
