@@ -779,6 +779,36 @@ does not give yet.
      - \-
      - \-
      - r18.rst
+   * - r18
+     - b5b6144 to detailed route, a898013 from the ECO on, ``make final FLOW_RUN=r18 FLOW_THREADS=12`` in a fresh clone; trunk stage resumed after group 16
+     - final database; trunk, detailed route and ECO route 0 violations; ECO clock step 38 gates to SLVT
+     - +0.2 (ECO's extraction)
+     - \-
+     - +2.6 (ECO's extraction)
+     - \-
+     - 0 router violations
+     - 28,651 design area with the SRAMs (6_report)
+     - r18.rst
+   * - checks-r18
+     - a898013, ``make -k checks FLOW_RUN=r18 CHECK_THREADS=4`` in the clone
+     - scan shift 16 of 16 chains, four-state pass, skew 64.4 ps, SLVT 26.0%; misses: insertion delay 359.6 ps (limit 350), trunk wiring below M6 2 wires (1.5 um)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r18.rst
+   * - eco-test-r17, eco-test2-r17, bypass-test
+     - a898013's flow/eco.tcl (eco-test-r17: a first, uncommitted form with the gate swap inside the incremental route) and flow/eco_clock_trial.tcl on r17's routed database, ``make probe``, 3 threads, ECO_CLOCK_AIM 330, 315 and 250 ps
+     - eco-test-r17: 14 gates to SLVT, latest sink 343.0 to 329.7 ps, but 21 trunk nets lost their wires (gates swapped inside the incremental route), so the swap moved ahead of it; eco-test2-r17: 34 gates, 2 trunk nets routed again as in r17's own ECO; bypass-test: two delay buffers taken out, no error
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r18.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

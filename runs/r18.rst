@@ -47,10 +47,64 @@ Logs of build/r18/logs/asap7/mse/base.
        buffers; -5.7 ps setup, +9.7 ps hold on the estimate (r17 +0.5 and
        +9.5 ps); 28,645 um2, 58% utilization
    * - trunk (flow/trunk_stage.tcl)
-     - 756 trunk nets in 31 groups (73 down to 3 nets); groups 0 to 16
-       done by 20:30 UTC, each 0 violations, route 368 to 717 s a group
-       (process 376 to 724 s); stopped by hand in group 17 at the end of
-       the session, to go on with ``TRUNK_STAGE_RESUME=pass1_group16``
+     - 756 trunk nets in 31 groups (73 nets down to 1); groups 0 to 16
+       in a first session, each 0 violations, route 368 to 717 s a group
+       (process 376 to 724 s), stopped by hand in group 17; then
+       ``TRUNK_STAGE_RESUME=pass1_group16`` for groups 17 to 30 (route 44
+       to 367 s, 0 violations each) and a second pass of one group of 2
+       nets (0 violations); the resumed part took 3,106 s. 2 trunk wires
+       below M6 outside their own windows, on M2 at the pins of
+       ``clkload11`` and ``clkload17`` (5_1_trunk/remaining.txt)
+   * - trunk rule check (flow/trunk_check.tcl)
+     - 25 markers in one round, all on trunk nets and none marked again
+       in a box around it; 0 trunk nets routed again (271 s)
+   * - detailed route (48 min)
+     - 0 violations after the 3rd optimization iteration; 660,150 um of
+       wire, 1,333,111 vias (5_2_route.log)
+   * - ECO (flow/eco.tcl at a898013, 8 min)
+     - before: -3.2 ps hold, +3.3 ps setup on its extraction; clock step:
+       sinks 295.2 to 373.3 ps, 38 clock gates to SLVT (295.2 to
+       367.7 ps), ``delaybuf_40_core_clk`` kept (the sinks would read
+       273.1 to 359.7 ps, a spread over 75 ps); 36 late leaf buffers to
+       BUFx16f, one leaf net split, 33 hold buffers; 72 cells changed,
+       129 nets routed again, 20 of 756 trunk nets routed again by the
+       trunk stage's rule (6 groups, 0 violations, 1,269 s; trunk rule
+       check 0 markers)
+   * - ECO route (16 min)
+     - 0 violations; after the ECO +0.2 ps setup and +2.6 ps hold on its
+       extraction
+   * - final
+     - 28,651 um2 design area, 58% utilization (6_report.log), GDS at
+       00:34 UTC
+
+The run went on from the trunk stage at a898013's flow files (``git pull``
+in the clone before the ECO started): the stages up to detailed route ran
+b5b6144's scripts, and the ECO and the stages after it a898013's, whose
+ECO has the clock step (flow/eco_clock.tcl). Nothing else in the flow
+differs between the two commits.
+
+Own checks (``make -k checks FLOW_RUN=r18 CHECK_THREADS=4`` in the clone,
+849 s, checks-r18):
+
+.. code-block:: text
+
+   PASS shapes on reserved M6 and M7 tracks    0 (signal 0, clock 0, supply 0) (target 0)
+   MISS clock trunk wiring below M6            2 wires, 1.548 um, on 756 trunk nets (target 0 outside pin access)
+   PASS unpadded cells with 5+ signal pins     0 of 35065 (target 0, one free site each side)
+   PASS scan registers on a chain  21299 of 21299
+   PASS SLVT share of cells            26.0% (34317 of 131926) (target at most 35%)
+   PASS core_clk skew                  64.4 ps (target at most 80 ps)
+   MISS core_clk insertion delay       359.6 ps (target at most 350 ps)
+
+All 16 scan chains return their pattern, and the four-state run reads no
+unknown control output. The two trunk wires below M6 are landing jogs of a
+pin's via stack on M2 at the pins of ``clkload11`` (``clknet_leaf_18_core_clk``)
+and ``clkload17`` (``clknet_4_9__leaf_core_clk_regs``), 1.5 um in all;
+the trunk stage itself reported them (5_1_trunk/remaining.txt), and the
+yield-rule count of them is 2, not 0. The insertion delay misses the limit
+by 9.6 ps: the ECO's clock step took it from 373.3 to 367.7 ps, and the
+late leaf buffers a further 8 ps, but it kept the delay buffer, whose
+removal would have widened the spread to 86.6 ps.
 
 The gate-level runs of the synthesis netlist (gatesim-r18-synth,
 ``signoff run --only gatesim -D run=r18``, 3 jobs) pass 12 of 12 runs from
