@@ -102,9 +102,10 @@ pin's via stack on M2 at the pins of ``clkload11`` (``clknet_leaf_18_core_clk``)
 and ``clkload17`` (``clknet_4_9__leaf_core_clk_regs``), 1.5 um in all;
 the trunk stage itself reported them (5_1_trunk/remaining.txt), and the
 yield-rule count of them is 2, not 0. The insertion delay misses the limit
-by 9.6 ps: the ECO's clock step took it from 373.3 to 367.7 ps, and the
-late leaf buffers a further 8 ps, but it kept the delay buffer, whose
-removal would have widened the spread to 86.6 ps.
+by 9.6 ps: the ECO's clock step took the latest sink from 373.3 to
+367.7 ps on its extraction, and after the late leaf buffers and the ECO
+route the clock report reads 359.6 ps; the step kept the delay buffer,
+whose removal would have widened the spread to 86.6 ps.
 
 The gate-level runs of the synthesis netlist (gatesim-r18-synth,
 ``signoff run --only gatesim -D run=r18``, 3 jobs) pass 12 of 12 runs from

@@ -31,21 +31,22 @@ at every G (hop time 3,175 cycles, latency 53, input stall 0), and the new
 bench case short_ends reads 391 cycles against its limit of 392
 (bench-b5b6144).
 
-No layout of this RTL is finished yet. Run r17 laid out the port-fault mend
-alone (20d245e) and was not signed off: its sign-off (r17-signoff, abcd09c)
-failed LVS and routing on one M2 short between a clock trunk net and a
-signal net's pin via, and the RTL match on 168 background registers, and
-the four-state check could not compile the RTL (runs/r17.rst). The last two
-are mended in the RTL (a state register kept in its own encoding, and two
-constructs that Icarus rejects written plainly), and the four-state check
-passes on b5b6144 (`make four-state`). The short's cause in the router was
-not traced. Run r18, the layout of b5b6144 (`make final FLOW_RUN=r18
-FLOW_THREADS=12` in a fresh clone), reached the trunk stage (17 of 31
-groups routed, 0 violations) and was stopped there, to go on from its kept
-groups (runs/r18.rst). Its clock tree at global route reads about 20 ps
-later than r17's (sinks up to 388.7 ps on the estimate), so its routed
-insertion delay may miss the 350 ps limit. The layout figures in the table below are still release
-1.1's (r16, b4fc87f), which is of the earlier RTL and has the port faults.
+Run r18 is the layout of this RTL (`make final FLOW_RUN=r18 FLOW_THREADS=12`
+in a fresh clone, b5b6144's flow to detailed route and a898013's from the
+ECO on; runs/r18.rst). It is routed and finished with 0 router violations,
+and its own checks pass scan shift on all 16 chains, the four-state run,
+the 64.4 ps skew and the 26.0% SLVT share, but miss two targets: the
+insertion delay reads 359.6 ps against the 350 ps limit, and two trunk
+wires run below M6 (two via-stack landing jogs on M2 at clock-load pins,
+1.5 um), so that yield-rule count is 2, not 0. Its tree came out about 20
+ps later than r17's at global route; the ECO's new clock step (clock gates
+with late sinks in SLVT) took the latest sink from 373.3 to 367.7 ps on
+its extraction, and after the late leaf buffers and the ECO route the clock
+report reads 359.6 ps. The sign-off of r18 is in runs/r18.rst. r17 failed
+sign-off on one M2 short and the RTL match, and its four-state check did
+not compile; the RTL mends of the last two are in b5b6144. The
+layout figures in the table below are still release 1.1's (r16, b4fc87f),
+which is of the earlier RTL and has the port faults.
 
 Release 1.1 is run r16 (commit b4fc87f), a `make signoff` from an empty build folder in
 a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
@@ -126,9 +127,14 @@ row says otherwise.
 
 - No layout of this branch's RTL (b5b6144) is signed off yet, and no
   release of it is made, so the views and integration notes still describe
-  r16. Run r18 is its layout, stopped in the trunk stage after 17 of 31
-  groups (runs/r18.rst). Its clock tree at global route is about 20 ps
-  later than r17's, and the cause was not traced.
+  r16. Run r18, its layout, misses the insertion delay (359.6 ps, limit 350
+  ps) and has two trunk wires below M6 (runs/r18.rst). Its clock tree at
+  global route is about 20 ps later than r17's; the latest sinks hang on one
+  slow net of the register tree (`clknet_4_6__leaf_core_clk_regs`), which
+  became slower after the refinement in a step that was not traced, and
+  behind `u_history/u_bank0/head_clk`'s gate. The global-route stage's gate
+  step judges the SLVT gates by the spread alone and so kept them in RVT
+  (clock-probe-r18).
 - r17 (20d245e) failed LVS and routing on one M2 short: a trunk segment of
   `clknet_leaf_32_core_clk`, routed by the trunk stage with the pins of
   other nets off the route, runs over the M1 pin of a signal net whose
