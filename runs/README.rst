@@ -809,6 +809,16 @@ does not give yet.
      - \-
      - \-
      - r18.rst
+   * - signoff-r18
+     - 57ce3da with signoff/pending emptied, ``signoff run signoff/mse.toml -j 12 -D run=r18 --record`` on r18's build
+     - SIGNOFF PASS, 28 passed (lvs, routing and rtl pass; gatesim 24 of 24)
+     - +0.2
+     - 0
+     - +2.6
+     - \-
+     - drc pass; no short
+     - 19,358 cell area
+     - r18.rst
    * - ci-f935736, ci-f4e8e38, ci-45f4441, ci-bde7c2b, ci-bc6a67d
      - .ci/run in a fresh clone, empty HOME
      - placement, early sign-off, floorplan check (pass)

@@ -219,3 +219,28 @@ earlier. With all three changes the estimate spans 303.5 to 374.2 ps
 rises from -5.7 to +1.3 ps; routed, that would be near 350 ps, still at
 the limit. None of these changes is in r18; they are the candidates for a
 clock ECO on its routed database.
+
+Sign-off (signoff-r18)
+----------------------
+
+``signoff run signoff/mse.toml -j 12 -D run=r18 --record`` on the project's
+checkout at 57ce3da, with signoff/pending emptied for the run, 2,511 s
+(a first start at 00:39 found no database, because the checkout's build
+folder was not yet the link to the run folders, and ended in errors; it
+was run again):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 733 s
+   PASS  gatesim      24 of 24 items passed, 1047 s
+   PASS  rtl          7 of 7 items passed, 1713 s
+   PASS  routing      6 of 6 items passed, 2507 s
+   figures: bench_hop_cycles=3175 bench_latency_cycles=53 bench_input_stall_cycles=0 synth_cells=1.2117e+05 die_area_um2=50292 core_area_um2=49036 cell_area_um2=19358 wire_length_um=6.6026e+05 power_mw=89.103 period_ns=0.909 setup_slack_ns=0.000208 hold_slack_ns=0.00263 timed_endpoints=87550 exceptions=14 excepted_endpoints=708 max_delays_ns=0.8
+   SIGNOFF PASS mse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+r17's misses are gone: no short (lvs, routing), and every register's next
+state matches the RTL. The gate-level runs pass on the final netlist,
+short_ends included. Setup slack is +0.2 ps, under the 12 ps aim, and hold
++2.6 ps. The sign-off's figures are recorded in runs/signoff.csv. The two
+own-check misses above (insertion delay 359.6 ps, two trunk wires below M6)
+stand beside this verdict. No release run and no views were made of r18.

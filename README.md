@@ -42,7 +42,7 @@ wires run below M6 (two via-stack landing jogs on M2 at clock-load pins,
 ps later than r17's at global route; the ECO's new clock step (clock gates
 with late sinks in SLVT) took the latest sink from 373.3 to 367.7 ps on
 its extraction, and after the late leaf buffers and the ECO route the clock
-report reads 359.6 ps. The sign-off of r18 is in runs/r18.rst. r17 failed
+report reads 359.6 ps. Its sign-off (signoff-r18, runs/r18.rst) ends in SIGNOFF PASS, 28 checks passed, with +0.2 ps setup (under the 12 ps aim) and +2.6 ps hold; it is not yet a release, since the own checks miss the two targets above and no release run was made. r17 failed
 sign-off on one M2 short and the RTL match, and its four-state check did
 not compile; the RTL mends of the last two are in b5b6144. The
 layout figures in the table below are still release 1.1's (r16, b4fc87f),
