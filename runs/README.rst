@@ -809,6 +809,16 @@ does not give yet.
      - \-
      - \-
      - r18.rst
+   * - signoff-r18 (first start)
+     - 57ce3da, the same command at 00:39 UTC, with the checkout's build folder a plain folder and not the link to the run folders
+     - failed: every check that reads r18's files ended in an error (no file build/r18/.../6_final.odb), 297 s; the image and integration-figure runs failed the same way; all ran again after the link was made, and the runs/signoff.csv that it wrote was restored
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r18.rst
    * - signoff-r18
      - 57ce3da with signoff/pending emptied, ``signoff run signoff/mse.toml -j 12 -D run=r18 --record`` on r18's build
      - SIGNOFF PASS, 28 passed (lvs, routing and rtl pass; gatesim 24 of 24)

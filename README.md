@@ -33,20 +33,22 @@ bench case short_ends reads 391 cycles against its limit of 392
 
 Run r18 is the layout of this RTL (`make final FLOW_RUN=r18 FLOW_THREADS=12`
 in a fresh clone, b5b6144's flow to detailed route and a898013's from the
-ECO on; runs/r18.rst). It is routed and finished with 0 router violations,
-and its own checks pass scan shift on all 16 chains, the four-state run,
-the 64.4 ps skew and the 26.0% SLVT share, but miss two targets: the
-insertion delay reads 359.6 ps against the 350 ps limit, and two trunk
-wires run below M6 (two via-stack landing jogs on M2 at clock-load pins,
-1.5 um), so that yield-rule count is 2, not 0. Its tree came out about 20
-ps later than r17's at global route; the ECO's new clock step (clock gates
-with late sinks in SLVT) took the latest sink from 373.3 to 367.7 ps on
-its extraction, and after the late leaf buffers and the ECO route the clock
-report reads 359.6 ps. Its sign-off (signoff-r18, runs/r18.rst) ends in SIGNOFF PASS, 28 checks passed, with +0.2 ps setup (under the 12 ps aim) and +2.6 ps hold; it is not yet a release, since the own checks miss the two targets above and no release run was made. r17 failed
-sign-off on one M2 short and the RTL match, and its four-state check did
-not compile; the RTL mends of the last two are in b5b6144. The
-layout figures in the table below are still release 1.1's (r16, b4fc87f),
-which is of the earlier RTL and has the port faults.
+ECO on; runs/r18.rst), routed and finished with 0 router violations. Its
+sign-off (signoff-r18, `signoff run -D run=r18 --record` at 57ce3da) ends
+in SIGNOFF PASS, 28 checks passed, with +0.2 ps setup, under the 12 ps aim,
+and +2.6 ps hold; r17's misses (one M2 short in LVS and routing, the RTL
+match) are gone, and the gate-level runs of short_ends pass on the final
+netlist. Its own checks (checks-r18, a898013) pass scan shift on all 16
+chains, the four-state run, 64.4 ps of skew and a 26.0% SLVT share, and
+miss two targets: the insertion delay reads 359.6 ps against the 350 ps
+limit, and two trunk wires run below M6 (via-stack landing jogs on M2 at
+two clock-load pins, 1.5 um), so that yield-rule count is 2, not 0. Both
+misses stand in signoff/pending. r18's tree came out about 20 ps later than
+r17's at global route; the ECO's new clock step (clock gates with late
+sinks in SLVT) took the latest sink from 373.3 to 367.7 ps on its
+extraction. r18 is therefore not a release, and no release run or views
+were made of it. The layout figures in the table below are still release
+1.1's (r16, b4fc87f), which is of the earlier RTL and has the port faults.
 
 Release 1.1 is run r16 (commit b4fc87f), a `make signoff` from an empty build folder in
 a fresh clone, run once with nothing changed in the clone (runs/r16.rst).
@@ -80,13 +82,15 @@ repairs setup to a 12 ps margin and runs each detailed-route attempt in a
 process of its own (doc/plan.rst, Floorplan). The trunk stage took 2 h 16
 min of r16's 5 h 35 min.
 
-Closed: every sign-off check and every own check on r16; the yield-rule
-counts; scan shift, four-state reset and the clock report's limits; the
-rebuild from committed files in one pass; the three port faults in the RTL
-and the bench. Open: the layout and sign-off of this branch's RTL; on r16,
-the two clock design targets (1.8 and 0.5 ps over) and the setup aim (0.7 ps
-under); two survivors that the specification cannot fail; DRC on all
-windows; the trunk stage's run time and the CI time (see Open items).
+Closed: every sign-off check and every own check on r16; the sign-off of
+r18, this branch's layout (signoff-r18); the rebuild from committed files
+in one pass; the three port faults and the packet-end wait in the RTL and
+the bench. Open: on r18, the insertion delay (359.6 ps, limit 350 ps), two
+trunk wires below M6 and the setup aim (+0.2 ps against 12 ps); the release
+of this branch's RTL; on r16, the two clock design targets (1.8 and 0.5 ps
+over) and the setup aim (0.7 ps under); two survivors that the
+specification cannot fail; DRC on all windows; the trunk stage's run time
+and the CI time (see Open items).
 
 ## Targets and results
 
@@ -125,22 +129,24 @@ row says otherwise.
 
 ## Open items
 
-- No layout of this branch's RTL (b5b6144) is signed off yet, and no
-  release of it is made, so the views and integration notes still describe
-  r16. Run r18, its layout, misses the insertion delay (359.6 ps, limit 350
-  ps) and has two trunk wires below M6 (runs/r18.rst). Its clock tree at
-  global route is about 20 ps later than r17's; the latest sinks hang on one
-  slow net of the register tree (`clknet_4_6__leaf_core_clk_regs`), which
-  became slower after the refinement in a step that was not traced, and
-  behind `u_history/u_bank0/head_clk`'s gate. The global-route stage's gate
-  step judges the SLVT gates by the spread alone and so kept them in RVT
-  (clock-probe-r18).
+- This branch's RTL (b5b6144) has no release, so the views and
+  integration notes still describe r16. Its layout r18 passes the sign-off
+  (signoff-r18, 57ce3da) but misses the insertion delay (359.6 ps, limit
+  350 ps) and has two trunk wires below M6 (checks-r18, a898013;
+  runs/r18.rst). Its clock tree at global route is about 20 ps later than
+  r17's; the latest sinks hang on one slow net of the register tree
+  (`clknet_4_6__leaf_core_clk_regs`), which became slower after the
+  refinement in a step that was not traced, and behind
+  `u_history/u_bank0/head_clk`'s gate. The global-route stage's gate step
+  judges the SLVT gates by the spread alone and so kept them in RVT
+  (clock-probe-r18, 46606f7). The ECO's clock step kept the root delay
+  buffer on r18, since the spread would have read 86.6 ps.
 - r17 (20d245e) failed LVS and routing on one M2 short: a trunk segment of
   `clknet_leaf_32_core_clk`, routed by the trunk stage with the pins of
   other nets off the route, runs over the M1 pin of a signal net whose
   access via the detailed route then placed on it, and the router reported
   no violation (runs/r17.rst). The router's miss was not traced, and the
-  flow does not yet prevent it.
+  flow does not yet prevent it; r18 has no short (signoff-r18).
 - The stages after global route took about 6 h on r17 at 12 threads (trunk
   stage about 3 h 20 min in all, detailed route 58 min, ECO route 24 min),
   against 3 h 30 min on r16 at 8 threads (trunk 2 h 16 min, detailed route
